@@ -1,0 +1,41 @@
+{
+  "top": "tbl_part",
+  "files": [
+    "rtl/tbl_icg.sv",
+    "rtl/tbl_park_ram.sv",
+    "rtl/tbl_unpack.sv",
+    "rtl/tbl_lane.sv",
+    "rtl/tbl_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tbl_tb",
+    "instance": "dut.u_part0",
+    "files": [
+      "rtl/tbl_sync.sv",
+      "rtl/tbl_apb.sv",
+      "rtl/tbl_cmd.sv",
+      "rtl/tbl_agen.sv",
+      "rtl/tbl_coal.sv",
+      "rtl/tbl_trk.sv",
+      "rtl/tbl_top.sv",
+      "tb/tbl_tb.sv"
+    ],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=latency", "+test=formats", "+test=straddle", "+test=stress", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=apb"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/tbl_ref.py",
+  "macros": ["fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/tbl_part/config.mk", "sdc": ["constraints/tbl_part.func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

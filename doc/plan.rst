@@ -1,0 +1,219 @@
+Brachiopod-TBL implementation plan
+==================================
+
+Brachiopod-TBL is hardened in ASAP7 as eight copies of one four-lane partition,
+``tbl_part``, around a shared top, ``tbl_top``, that holds command decode,
+address generation, coalescing, the split-pair tracker with the writeback
+scheduler, and the APB registers. The park buffers are 64 two-port
+``fakeregfile_64x64`` macros, eight in each partition. What the block does at
+its ports is given in the interface specification. This document gives the
+units, the pipeline, the floorplan and the clock and power plans, and derives
+their sizes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - module
+     - instances
+     - function
+   * - ``tbl_top``
+     - 1
+     - reset synchronizer, partition reset registers, unit wiring
+   * - ``tbl_cmd``
+     - ``u_cmd``
+     - command beats, format lookup, wave slot allocation, wave descriptors
+   * - ``tbl_agen``
+     - ``u_agen``
+     - LANES_PER_CYCLE byte addresses a cycle
+   * - ``tbl_coal``
+     - ``u_coal``
+     - straddle detection, sector coalescing, L1 requests, lane descriptors
+   * - ``tbl_trk``
+     - ``u_trk``
+     - return port, 64-entry tracker ring, due counts, broadcast, writeback
+       scheduler and writeback control, credits
+   * - ``tbl_apb``
+     - ``u_apb``
+     - APB side, handshake into ``clk``, format table, counters
+   * - ``tbl_part``
+     - ``u_part0`` to ``u_part7``
+     - four lanes
+   * - ``tbl_lane``
+     - ``u_lane0`` to ``u_lane3``
+     - descriptors, rotator, park control, element buffer, unpack
+   * - ``tbl_unpack``
+     - ``u_unpack``
+     - two-stage component conversion
+   * - ``tbl_park_ram``
+     - ``u_park_lo``, ``u_park_hi``
+     - one ``fakeregfile_64x64`` (``u_ram``), bytes 0 to 7 and 8 to 15
+   * - ``tbl_icg``
+     - many
+     - ``ICGx1_ASAP7_75t_R`` with SE on ``scan_en``
+   * - ``tbl_sync``
+     - many
+     - two-flop synchronizer
+
+LANES_PER_CYCLE is a parameter of ``tbl_top`` (1 to 4). The partition has no
+parameter.
+
+Internal interfaces
+-------------------
+
+Every signal below is in the ``clk`` domain and active high. ``core_rst`` is
+``rst_n`` after its synchronizer. ``fmt_rst`` is ``presetn`` after its
+synchronizer into ``clk``.
+
+.. list-table:: ``tbl_apb`` to the core units
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - signal
+     - from
+     - meaning
+   * - ``fmt_index[3:0]``
+     - cmd
+     - format table index of the header on ``cmd_data``
+   * - ``fmt_entry[6:0]``
+     - apb
+     - ``{type, layout}`` of that entry, combinational
+   * - ``fmt_rst``
+     - apb
+     - the format table is in reset; ``cmd_ready`` must be low
+   * - ``ev_wave``, ``ev_bad_format``
+     - cmd
+     - a header was accepted, with an invalid format
+   * - ``ev_request``
+     - coal
+     - an L1 request was accepted
+   * - ``ev_return``, ``ev_drop``
+     - trk
+     - a return was sampled outside reset, and was dropped
+
+.. list-table:: ``tbl_cmd`` and ``tbl_trk``
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - signal
+     - from
+     - meaning
+   * - ``slot_free[7:0]``
+     - trk
+     - wave slots that can be allocated
+   * - ``sa_valid``
+     - cmd
+     - a header is accepted into slot ``sa_slot`` in this cycle
+   * - ``sa_slot[2:0]``, ``sa_count[1:0]``, ``sa_dest[15:0]``
+     - cmd
+     - its slot, component count minus one and destination tag
+
+The tracker marks the slot busy at the edge that ends the ``sa_valid`` cycle,
+records its age, and frees it in the cycle after the slot's last beat is
+registered.
+
+.. list-table:: ``tbl_coal`` and ``tbl_trk``
+   :header-rows: 1
+   :widths: 25 12 63
+
+   * - signal
+     - from
+     - meaning
+   * - ``al_ready``
+     - trk
+     - an entry can be allocated in this cycle (fewer than 63 in use)
+   * - ``al_entry[5:0]``, ``al_wrap[1:0]``
+     - trk
+     - the entry, and its wrap, that the next allocation gets
+   * - ``al_valid``
+     - coal
+     - allocate ``al_entry`` in this cycle
+   * - ``cl_valid``
+     - coal
+     - entry ``cl_entry`` is closed and its request is loaded into the L1
+       request register in this cycle; it is outstanding from then on
+   * - ``cl_entry[5:0]``, ``cl_slot[2:0]``, ``cl_mask[31:0]``
+     - coal
+     - the entry, its wave slot and its final lane mask
+   * - ``ln_valid``
+     - coal
+     - lanes of slot ``ln_slot`` are taken in this cycle
+   * - ``ln_slot[2:0]``, ``ln_mask[31:0]``, ``ln_straddle[31:0]``
+     - coal
+     - the lanes, and which of them straddle (due count 2, else 1)
+   * - ``we_valid``, ``we_slot[2:0]``
+     - coal
+     - address issue of the wave in slot ``we_slot`` has ended, its last entry
+       closed
+
+A lane is always taken (``ln_valid``) in the same cycle as, or before, the
+close of every entry that holds it. ``we_valid`` comes in the cycle of the last
+close of the wave or later, and once for every wave, an empty one included.
+
+The coalescer drives ``l1_req_*``, ``ev_request`` and the shared lane
+descriptor fields of every partition, with ``ds_lanes[31:0]`` that the top
+splits into the partitions' ``ds_valid``. The tracker drives ``bc_*`` and
+``ws_*`` with 32-bit lane masks that the top splits in the same way, the
+writeback control pins and ``ret_credit``. ``bc_data`` is the return port
+register itself.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - edge
+     - where
+     - step
+   * - 0
+     - top, east end
+     - return sampled at the port register
+   * - 1
+     - partition pins
+     - tag lookup, broadcast along the spine, ``bc_*`` registered in the
+       partition; the top registers the broadcast's slot and lane mask
+   * - 2
+     - partition, top
+     - descriptor, rotate, park read address; the top updates the due counts,
+       the scheduler starts a group and registers ``ws_*``
+   * - 3
+     - partition
+     - park read (218 ps), merge, element buffer written; ``ws_*`` registered
+       in the partition
+   * - 4
+     - partition
+     - unpack stage 1: slot and field select, leading-zero count
+   * - 5
+     - partition pins
+     - unpack stage 2, ``wb_data`` registered; the top's writeback control
+       registered at the pins
+   * - 6 to 8
+     - partition pins
+     - components 2 to 4
+
+The path from the return port register through the tag lookup to the
+partitions' ``bc_*`` registers is one cycle. Only the mask, slot and entry pass
+the lookup, and the 256 data bits go straight from the port register along the
+spine. An extra stage on this path would break the 11-cycle bound in the
+sustained stream, where a wave boundary costs up to three beats.
+
+Sizes
+-----
+
+The first sizes come from the plan's estimates of 22,000 cells a partition and
+18,000 at the top, and are recomputed from the first synthesis in the run
+records.
+
+A partition of 22,000 cells of about 0.165 um2 holds about 3,630 um2 of cells
+and 1,873 um2 of macros (eight of 8.36 x 28 um). At 52 % utilization that is
+about 10,600 um2. With partitions *W* wide and *H* high, 10 um channels and
+5 um margins, a 2:1 outline of width 4\ *W* + 40 and height 2\ *H* + *S* + 10
+leaves a spine of height *S* = 2(*W* - *H*) + 10 um. About 530 wires run along
+the spine, which at about 55 % of the M4 and M6 tracks needs about 37 um. So
+*W* - *H* is about 13.5 um, and *W* x *H* = 10,600 um2 gives about
+110 x 96 um, and an outline of about 480 x 240 um.

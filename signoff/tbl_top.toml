@@ -1,0 +1,43 @@
+include = "signoff/tbl_top.limits.toml"
+design = "designs/tbl_top.json"
+
+[files]
+synth = "build/tbl_top/results/asap7/tbl_top/base/1_synth.v"
+odb = "build/tbl_top/results/asap7/tbl_top/base/6_final.odb"
+gds = "build/tbl_top/results/asap7/tbl_top/base/6_final.gds"
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sim/fakeregfile_64x64.sv"]
+
+[[macro]]
+name = "tbl_part"
+lef = "build/views/tbl_part.lef"
+gds = "build/views/tbl_part.gds"
+lib = { slow = "build/views/tbl_part_slow.lib", fast = "build/views/tbl_part_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tbl_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tbl_top.shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's four chains are stitched by placement after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "core reset pin, asynchronous at the pin, synchronized by two flops in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+modes = ["func"]
+reason = "APB reset pin, synchronized by two flops in pclk and again in clk"
