@@ -1,0 +1,201 @@
+Design review
+=============
+
+The plan was reviewed against the customer requirements before design work
+started, by working concrete cases through it. A second review of the plan
+added the cases R1 to R3. Each row gives the failing case as found, the fix
+that the specification and the design carry, and the bench run or flow run
+that shows the fix holds. Bench runs are named by their ``+test`` argument.
+
+Ordinary operation
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - O1
+     - serious
+     - Back-to-back waves of aligned 16-byte elements with four components.
+       With the return registered twice, the first lanes of the second wave
+       finish at edge 13.
+     - The return is sampled once and the tag lookup and spine take one
+       cycle. The first component leaves at edge 5 and the last at edge 8,
+       which leaves three edges for a wave boundary.
+     - ``workload`` (``stream_latency``), ``latency`` (``sector_latency``)
+   * - O2
+     - serious
+     - Every lane straddles (stride 64, 16-byte elements at byte 24). Entry 0
+       returns and retires while entry 1 misses, entry 0 is given to the next
+       wave, and that wave parks over a half that is still waiting.
+     - An entry is not allocated again while the entry after it is in use, so
+       at most 63 entries are outstanding.
+     - message model, ``straddle``
+   * - O3
+     - minor
+     - A wave with exec mask 0 never has a ready lane, so it never gets its
+       last beat and its slot is never freed.
+     - A wave whose address issue has ended with nothing due gets a last
+       beat with an empty mask.
+     - ``stress``, ``formats`` (invalid formats)
+   * - O4
+     - serious
+     - With four wave slots, one wave every 16 cycles holds only up to a
+       round trip of about 32 cycles.
+     - Eight wave slots. The specification states the round trip (48 cycles)
+       up to which the rate holds.
+     - ``workload`` (``wave_cycles``)
+
+Limits, errors and mode changes
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - L1
+     - serious
+     - A core reset after a header and three index beats. The sender is not
+       reset and the block decodes the fourth index beat as a header.
+     - The sender, the L1 and the register file are reset with ``rst_n``, as a
+       condition of use.
+     - ``core_reset``
+   * - L2
+     - serious
+     - The L1 leaves reset later than the block and misses the initial credit
+       pulses.
+     - The initial credits start at edge *r* + 16, and the sender must be out
+       of reset by then.
+     - ``core_reset`` (L1 released at the last allowed edge)
+   * - L3
+     - serious
+     - Dropped duplicate or stale returns keep their credits, and the sender
+       runs out.
+     - Every return sampled outside reset gives back one credit, used or
+       dropped.
+     - ``stress``
+   * - L4
+     - serious
+     - A core reset alone clears the format table without any error seen by
+       software.
+     - Only the APB reset clears the table, and ``cmd_ready`` is low while it
+       is in reset.
+     - ``core_reset``, ``apb_reset``
+   * - L6
+     - minor
+     - The handshake outputs fall at the third edge after ``rst_n`` falls, not
+       at once.
+     - The specification gives the edge from which the ports are quiet.
+     - ``core_reset``
+   * - L7
+     - minor
+     - With both resets together, the APB side can see the core running for a
+       few cycles and accept a write that is then performed.
+     - The core side of the handshake decides the error itself, in the cycle
+       in which it would perform the access (see R2).
+     - ``both_resets``
+   * - L8
+     - minor
+     - A synchronous reset cannot clear a register behind a closed clock gate.
+     - Clock gates are forced open while the reset of their registers is
+       asserted.
+     - four-state simulation after reset, ``both_resets``
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - B1
+     - serious
+     - One UNORM16 component through slot select, field select, leading-zero
+       count, shift, rounding and the output mux takes about 1,350 ps at SS.
+     - The conversion has two pipeline stages inside the latency plan of O1.
+     - placed timing of the partition at the slow corner
+   * - B2
+     - serious
+     - Lane slices of 26 um leave rows under 14 um between macro columns,
+       which get no taps.
+     - The macro columns of lanes 0 and 1, and of lanes 2 and 3, stand back to
+       back (lanes 1 and 3 mirrored), which leaves channels of about 19 and
+       38 um.
+     - tap rule of ``signoff run --early`` on the placed partition, floorplan
+       check
+   * - B3
+     - serious
+     - About 530 wires run along a 22 um spine, which takes 93 % of its M4 and
+       M6 tracks.
+     - Partitions of about 110 x 96 um, a spine of about 37 um and an outline
+       of about 480 x 240 um.
+     - top global route overflow and congestion map
+   * - B4
+     - serious
+     - Same fault as O4, from the round-trip budget.
+     - As O4.
+     - As O4.
+   * - B5
+     - minor
+     - SRAM clock pins taken 40 ps early leave the park write path about 4 ps
+       short, and the macro inputs' 50 ps hold is met without an offset.
+     - SRAM clock pins are balanced with the lane flops on one tree.
+     - insertion report per instance at flops and macro clock pins, hold at
+       every SRAM pin
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The format table holds its entries with clock gates. Forcing every core
+       gate open during a core reset loads each entry from its write data, and
+       with the APB reset alone the table's gates stay shut so its clear never
+       arrives.
+     - The table's gates are forced open only by the APB reset synchronized
+       into ``clk``, never by the core reset.
+     - ``core_reset`` (all 16 entries read back after the reset and used),
+       ``apb_reset`` (all 16 cleared)
+   * - R2
+     - serious
+     - A core reset during an APB transfer clears the core's acknowledge and
+       read data, so a read ends without error and returns 0, or a write that
+       was performed ends with an error.
+     - Only the APB reset clears the core side of the handshake. During a core
+       reset it keeps answering, with an error flag held beside the data, and
+       decides the error in the cycle in which it would perform the access.
+     - ``both_resets`` (core reset started in each cycle of a transfer)
+   * - R3
+     - serious
+     - The L1 and register file are clocked at 600 ps of insertion and the
+       block at about 400 ps. Timed against the block's own clock pin, port
+       hold looks 450 ps safe while it needs over 150 ps of external delay.
+     - Port budgets count from the mean clock arrival at the block's port
+       registers, and integration gives the ``clk`` pin an offset of 600 ps
+       less the block's insertion, so that this arrival equals the partners'.
+       The interface specification states it as a condition of use.
+     - sign-off port budgets and register skew at the ports, insertion report
