@@ -1,0 +1,409 @@
+module tbl_trk (
+  input  logic         clk,
+  input  logic         core_rst,
+  input  logic         scan_en,
+
+  input  logic         ret_valid,
+  input  logic [7:0]   ret_tag,
+  input  logic [255:0] ret_data,
+  output logic         ret_credit,
+
+  output logic         al_ready,
+  output logic [5:0]   al_entry,
+  output logic [1:0]   al_wrap,
+  input  logic         al_valid,
+  input  logic         cl_valid,
+  input  logic [5:0]   cl_entry,
+  input  logic [2:0]   cl_slot,
+  input  logic [31:0]  cl_mask,
+  input  logic         ln_valid,
+  input  logic [2:0]   ln_slot,
+  input  logic [31:0]  ln_mask,
+  input  logic [31:0]  ln_straddle,
+  input  logic         we_valid,
+  input  logic [2:0]   we_slot,
+
+  output logic [7:0]   slot_free,
+  input  logic         sa_valid,
+  input  logic [2:0]   sa_slot,
+  input  logic [1:0]   sa_count,
+  input  logic [15:0]  sa_dest,
+
+  output logic         bc_valid,
+  output logic [5:0]   bc_entry,
+  output logic [2:0]   bc_slot,
+  output logic [31:0]  bc_mask,
+  output logic [255:0] bc_data,
+
+  output logic         ws_valid,
+  output logic [2:0]   ws_slot,
+  output logic [1:0]   ws_comp,
+  output logic [31:0]  ws_mask,
+
+  output logic         wb_n_valid,
+  output logic         wb_n_last,
+  output logic [1:0]   wb_n_comp,
+  output logic [15:0]  wb_n_dest,
+  output logic         wb_s_valid,
+  output logic         wb_s_last,
+  output logic [1:0]   wb_s_comp,
+  output logic [15:0]  wb_s_dest,
+
+  output logic         ev_return,
+  output logic         ev_drop
+);
+
+  // return port register
+  logic         port_valid;
+  logic [7:0]   port_tag;
+  logic [255:0] port_data;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      port_valid <= 1'b0;
+    end else begin
+      port_valid <= ret_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    port_tag <= ret_tag;
+    port_data <= ret_data;
+  end
+
+  assign bc_data = port_data;
+  assign ev_return = port_valid;
+
+  // credits
+  // The startup count runs from the first edge out of reset (r + 2). The eight
+  // initial credits are added at r + 15, so the first pulse is at r + 16.
+  localparam logic [3:0] START_GRANT = 4'd13;
+  localparam logic [3:0] START_DONE = 4'd14;
+
+  logic [3:0] start_count;
+  logic [3:0] credits_owed;
+  logic       credit_give;
+  logic [3:0] credits_added;
+
+  assign credit_give = port_valid | (credits_owed != 4'd0);
+  assign credits_added = credits_owed + {3'd0, port_valid} + ((start_count == START_GRANT) ? 4'd8 : 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      start_count <= 4'd0;
+      credits_owed <= 4'd0;
+      ret_credit <= 1'b0;
+    end else begin
+      if (start_count != START_DONE) begin
+        start_count <= start_count + 4'd1;
+      end
+      credits_owed <= credits_added - {3'd0, credit_give};
+      ret_credit <= credit_give;
+    end
+  end
+
+  // broadcast seen by the due tables
+  logic        seen_valid;
+  logic [2:0]  seen_slot;
+  logic [31:0] seen_mask;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      seen_valid <= 1'b0;
+      ev_drop <= 1'b0;
+    end else begin
+      seen_valid <= bc_valid;
+      ev_drop <= port_valid & ~bc_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_slot <= bc_slot;
+    seen_mask <= bc_mask;
+  end
+
+  // wave slots
+  logic [7:0]  slot_busy;
+  logic [7:0]  slot_ended;
+  logic [7:0]  slot_closing;
+  logic [1:0]  slot_count [8];
+  logic [15:0] slot_dest [8];
+  logic [7:0]  arm;
+  logic [7:0]  take;
+  logic        take_final;
+  logic        finish_valid;
+  logic [2:0]  finish_slot;
+
+  assign slot_free = ~slot_busy;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      arm[s] = sa_valid & (sa_slot == 3'(s));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      slot_busy <= 8'd0;
+      slot_ended <= 8'd0;
+      slot_closing <= 8'd0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        if (arm[s]) begin
+          slot_busy[s] <= 1'b1;
+          slot_ended[s] <= 1'b0;
+          slot_closing[s] <= 1'b0;
+        end else begin
+          if (finish_valid && finish_slot == 3'(s)) begin
+            slot_busy[s] <= 1'b0;
+          end
+          if (we_valid && we_slot == 3'(s)) begin
+            slot_ended[s] <= 1'b1;
+          end
+          if (take[s] && take_final) begin
+            slot_closing[s] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot_fields
+    logic        field_clk;
+    logic [1:0]  count;
+    logic [15:0] dest;
+
+    tbl_icg u_field_gate (
+      .clk     (clk),
+      .en      (arm[s]),
+      .scan_en (scan_en),
+      .gclk    (field_clk)
+    );
+
+    always_ff @(posedge field_clk) begin
+      count <= sa_count;
+      dest <= sa_dest;
+    end
+
+    assign slot_count[s] = count;
+    assign slot_dest[s] = dest;
+  end
+
+  // allocation age
+  // older[i][j], kept for i < j only, is set when slot i was armed before slot j
+  logic older [8][8];
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 8; i++) begin
+      for (int j = i + 1; j < 8; j++) begin
+        if (arm[i]) begin
+          older[i][j] <= 1'b0;
+        end else if (arm[j]) begin
+          older[i][j] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // due counts and ready lanes
+  // A lane's count is held as due_any (one or two left) and due_two (two
+  // left). The broadcast registered at edge 1 is applied here, and the lanes
+  // that it completes are passed straight to the scheduler in the same cycle.
+  logic [31:0] ready_now [8];
+  logic [7:0]  has_ready;
+  logic [7:0]  still_due;
+  logic [7:0]  eligible;
+
+  for (genvar s = 0; s < 8; s++) begin : g_slot_lanes
+    logic        lanes_clk;
+    logic        lanes_en;
+    logic        taken;
+    logic        seen;
+    logic [31:0] seen_lanes;
+    logic [31:0] due_any;
+    logic [31:0] due_two;
+    logic [31:0] ready;
+
+    assign taken = ln_valid & (ln_slot == 3'(s));
+    assign seen = seen_valid & (seen_slot == 3'(s));
+    assign seen_lanes = seen ? seen_mask : 32'd0;
+
+    assign ready_now[s] = ready | (seen_lanes & due_any & ~due_two);
+    assign has_ready[s] = |ready_now[s];
+    assign still_due[s] = |(due_two | (due_any & ~seen_lanes));
+    assign eligible[s] = slot_busy[s] & ~slot_closing[s] & (has_ready[s] | (slot_ended[s] & ~still_due[s]));
+
+    // taking the ready lanes needs no enable of its own, since they are
+    // either held (ready) or arrive with a broadcast (seen)
+    assign lanes_en = core_rst | arm[s] | taken | seen | (|ready);
+
+    tbl_icg u_lanes_gate (
+      .clk     (clk),
+      .en      (lanes_en),
+      .scan_en (scan_en),
+      .gclk    (lanes_clk)
+    );
+
+    always_ff @(posedge lanes_clk) begin
+      if (core_rst || arm[s]) begin
+        due_any <= 32'd0;
+        due_two <= 32'd0;
+        ready <= 32'd0;
+      end else begin
+        for (int l = 0; l < 32; l++) begin
+          if (taken && ln_mask[l]) begin
+            due_any[l] <= 1'b1;
+            due_two[l] <= ln_straddle[l];
+          end else if (seen_lanes[l]) begin
+            due_any[l] <= due_two[l];
+            due_two[l] <= 1'b0;
+          end
+        end
+        ready <= take[s] ? 32'd0 : ready_now[s];
+      end
+    end
+  end
+
+  // scheduler
+  // A new group starts when none is in progress or in the cycle of its last
+  // beat. The oldest eligible slot wins.
+  logic [7:0]  pick;
+  logic        group_busy;
+  logic        group_start;
+  logic [2:0]  pick_slot;
+  logic [31:0] pick_mask;
+  logic [1:0]  pick_count;
+  logic        pick_final;
+  logic [1:0]  group_count;
+  logic        group_final;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      pick[s] = eligible[s];
+      for (int j = 0; j < 8; j++) begin
+        if (j < s && eligible[j] && older[j][s]) begin
+          pick[s] = 1'b0;
+        end
+        if (j > s && eligible[j] && !older[s][j]) begin
+          pick[s] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign group_busy = ws_valid & (ws_comp != group_count);
+  assign group_start = ~group_busy & (|eligible);
+  assign take = group_start ? pick : 8'd0;
+
+  always_comb begin
+    pick_slot = 3'd0;
+    pick_mask = 32'd0;
+    pick_count = 2'd0;
+    pick_final = 1'b0;
+    for (int s = 0; s < 8; s++) begin
+      if (pick[s]) begin
+        pick_slot = pick_slot | 3'(s);
+        pick_mask = pick_mask | ready_now[s];
+        pick_final = pick_final | (slot_ended[s] & ~still_due[s]);
+        // an empty last group is a single beat
+        if (has_ready[s]) begin
+          pick_count = pick_count | slot_count[s];
+        end
+      end
+    end
+  end
+
+  assign take_final = pick_final;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      ws_valid <= 1'b0;
+      ws_slot <= 3'd0;
+      ws_comp <= 2'd0;
+      ws_mask <= 32'd0;
+      group_count <= 2'd0;
+      group_final <= 1'b0;
+    end else if (group_busy) begin
+      ws_comp <= ws_comp + 2'd1;
+    end else if (group_start) begin
+      ws_valid <= 1'b1;
+      ws_slot <= pick_slot;
+      ws_comp <= 2'd0;
+      ws_mask <= pick_mask;
+      group_count <= pick_count;
+      group_final <= pick_final;
+    end else begin
+      ws_valid <= 1'b0;
+    end
+  end
+
+  // writeback control pipeline
+  // Three edges after ws_* so that the control meets the partitions' wb_data.
+  logic       beat_valid [2];
+  logic       beat_last [2];
+  logic [1:0] beat_comp [2];
+  logic [2:0] beat_slot [2];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      beat_valid[0] <= 1'b0;
+      beat_valid[1] <= 1'b0;
+      beat_last[0] <= 1'b0;
+      beat_last[1] <= 1'b0;
+    end else begin
+      beat_valid[0] <= ws_valid;
+      beat_valid[1] <= beat_valid[0];
+      beat_last[0] <= ws_valid & group_final & (ws_comp == group_count);
+      beat_last[1] <= beat_last[0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_comp[0] <= ws_comp;
+    beat_comp[1] <= beat_comp[0];
+    beat_slot[0] <= ws_slot;
+    beat_slot[1] <= beat_slot[0];
+  end
+
+  // the slot is freed at the edge that puts its last beat on the pins
+  assign finish_valid = beat_last[1];
+  assign finish_slot = beat_slot[1];
+
+  // writeback pins
+  // North and south have their own registers. The keep attribute stops
+  // synthesis from merging the two copies.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wb_n_valid <= 1'b0;
+      wb_n_last <= 1'b0;
+      wb_n_comp <= 2'd0;
+      wb_n_dest <= 16'd0;
+    end else begin
+      wb_n_valid <= beat_valid[1];
+      wb_n_last <= beat_last[1];
+      if (beat_valid[1]) begin
+        wb_n_comp <= beat_comp[1];
+        wb_n_dest <= slot_dest[beat_slot[1]];
+      end
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      wb_s_valid <= 1'b0;
+      wb_s_last <= 1'b0;
+      wb_s_comp <= 2'd0;
+      wb_s_dest <= 16'd0;
+    end else begin
+      wb_s_valid <= beat_valid[1];
+      wb_s_last <= beat_last[1];
+      if (beat_valid[1]) begin
+        wb_s_comp <= beat_comp[1];
+        wb_s_dest <= slot_dest[beat_slot[1]];
+      end
+    end
+  end
+
+endmodule
