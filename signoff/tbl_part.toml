@@ -2,7 +2,7 @@ include = "signoff/tbl_part.limits.toml"
 design = "designs/tbl_part.json"
 
 [files]
-synth = "build/tbl_part/results/asap7/tbl_part/base/1_synth.v"
+synth = "build/tbl_part/results/asap7/tbl_part/base/1_2_yosys.v"
 odb = "build/tbl_part/results/asap7/tbl_part/base/6_final.odb"
 gds = "build/tbl_part/results/asap7/tbl_part/base/6_final.gds"
 
@@ -23,3 +23,48 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains are stitched by placement after synthesis"
+
+[[timing.port]]
+name = "bc_*"
+modes = ["func"]
+input_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "ds_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "wv_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "ws_*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -2,7 +2,7 @@ include = "signoff/tbl_top.limits.toml"
 design = "designs/tbl_top.json"
 
 [files]
-synth = "build/tbl_top/results/asap7/tbl_top/base/1_synth.v"
+synth = "build/tbl_top/results/asap7/tbl_top/base/1_2_yosys.v"
 odb = "build/tbl_top/results/asap7/tbl_top/base/6_final.odb"
 gds = "build/tbl_top/results/asap7/tbl_top/base/6_final.gds"
 

@@ -1,0 +1,98 @@
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON ?= python3
+NUM_CORES ?= 8
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+VIEWS_FROM ?= 3_place
+
+ORFS_ARGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' OR_SEED=7
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+  WORK_HOME=$(CURDIR)/build/$(1) $(ORFS_ARGS)
+results = build/$(1)/results/asap7/$(1)/base
+
+STAGES = synth floorplan place cts grt route final
+LEVELS = tbl_part tbl_top
+
+synth_steps = do-yosys-canonicalize do-yosys do-1_synth
+floorplan_steps = do-floorplan
+place_steps = do-place
+cts_steps = do-cts
+grt_steps = do-5_1_grt
+route_steps = do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+final_steps = do-finish do-gds
+
+synth_output = 1_2_yosys.v
+floorplan_output = 2_floorplan.odb
+place_output = 3_place.odb
+cts_output = 4_cts.odb
+grt_output = 5_1_grt.odb
+route_output = 5_route.odb
+final_output = 6_final.odb 6_final.gds
+
+previous_synth =
+previous_floorplan = synth
+previous_place = floorplan
+previous_cts = place
+previous_grt = cts
+previous_route = grt
+previous_final = route
+
+.PHONY: all ci clean-stamps FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) views,$(l)-$(s)))
+
+all: tbl_top-final
+
+# stage stamps
+# a stage runs when the hash of its inputs changes, whatever the files' dates say; its output hash
+# is kept apart, so a rerun that gives the same result leaves the stages after it alone
+define stage_rules
+build/stamps/$(1)/$(2).inputs: FORCE $(if $(previous_$(2)),build/stamps/$(1)/$(previous_$(2)).done) $(3:=.done)
+	@mkdir -p $$(@D)
+	@$(PYTHON) scripts/stage_hash.py $(1) $(2) "$(if $(previous_$(2)),build/stamps/$(1)/$(previous_$(2)).output)" \
+	  $(NUM_CORES) "$(DONT_USE)" $(foreach f,$(3),"$$$$(cat $(f).output)") > $$@.new
+	@cmp -s $$@.new $$@ && rm $$@.new || mv $$@.new $$@
+
+build/stamps/$(1)/$(2).done: build/stamps/$(1)/$(2).inputs
+	$(call orfs,$(1)) $($(2)_steps)
+	@cd $(call results,$(1)) && sha256sum $($(2)_output) > $(CURDIR)/build/stamps/$(1)/$(2).output.new
+	@cmp -s $$(@D)/$(2).output.new $$(@D)/$(2).output && rm $$(@D)/$(2).output.new || mv $$(@D)/$(2).output.new $$(@D)/$(2).output
+	@touch $$@
+
+$(1)-$(2): build/stamps/$(1)/$(2).done
+endef
+
+$(foreach s,$(STAGES),$(eval $(call stage_rules,tbl_part,$(s),)))
+$(foreach s,$(STAGES),$(eval $(call stage_rules,tbl_top,$(s),$(if $(filter synth,$(s)),,build/stamps/tbl_part/views))))
+
+# partition views
+# one session a corner, so that the fast view gets the fast clock-to-output
+PART_VIEWS = build/views/tbl_part.lef build/views/tbl_part_slow.lib build/views/tbl_part_fast.lib
+
+build/stamps/tbl_part/views.inputs: FORCE build/stamps/tbl_part/$(if $(filter 3_place,$(VIEWS_FROM)),place,final).done
+	@mkdir -p $(@D)
+	@$(PYTHON) scripts/stage_hash.py tbl_part views build/stamps/tbl_part/$(if $(filter 3_place,$(VIEWS_FROM)),place,final).output \
+	  $(VIEWS_FROM) flow/scripts/write_views.tcl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+build/stamps/tbl_part/views.done: build/stamps/tbl_part/views.inputs flow/scripts/write_views.tcl
+	@mkdir -p build/views
+	for corner in slow fast; do \
+	  $(call orfs,tbl_part) run CORNERS=$$corner VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(CURDIR)/build/views \
+	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
+	done
+	$(if $(filter 6_final,$(VIEWS_FROM)),cp $(call results,tbl_part)/6_final.gds build/views/tbl_part.gds)
+	@sha256sum $(PART_VIEWS) > $(@D)/views.output.new
+	@cmp -s $(@D)/views.output.new $(@D)/views.output && rm $(@D)/views.output.new || mv $(@D)/views.output.new $(@D)/views.output
+	@touch $@
+
+tbl_part-views: build/stamps/tbl_part/views.done
+
+# checks
+ci: tbl_part-place
+	for mode in func shift; do \
+	  $(call orfs,tbl_part) run CHECK_STAGE=3_place CHECK_MODE=$$mode RUN_SCRIPT=$(CURDIR)/flow/scripts/place_checks.tcl \
+	    RUN_LOG_NAME_STEM=place_checks_$$mode || exit 1; \
+	done
+	$(PYTHON) scripts/check_flow.py build/tbl_part tbl_part
+	$(PYTHON) scripts/check_floorplan.py tbl_part $(call results,tbl_part)/3_place.odb
+
+clean-stamps:
+	rm -rf build/stamps

@@ -1,0 +1,49 @@
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# the park buffer macro has a typical view only, so it takes 10% each way
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# the views are written without the clock driver, because write_timing_model adds it to every arc
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
+}
+set_load 5 [all_outputs]
+
+# functional operation holds the scan enable low
+set_case_analysis 0 [get_ports scan_en]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# broadcast
+# the tracker's tag lookup and 480 um of spine come first in the same cycle, about 500 ps of 943
+set_input_delay {*}$outside -max 500 [get_ports bc_*]
+set_input_delay {*}$outside -min 0 [get_ports bc_*]
+
+# descriptors, formats, writeback select, reset
+# each comes from a top register and crosses the spine, about 350 ps
+set_input_delay {*}$outside -max 350 [get_ports {ds_* wv_* ws_* rst_n}]
+set_input_delay {*}$outside -min 0 [get_ports {ds_* wv_* ws_* rst_n}]
+
+# writeback
+# the top's wire to the die edge (120 ps) and the 380 ps outside budget follow these pins
+set_output_delay {*}$outside -max 500 [get_ports wb_*]
+set_output_delay {*}$outside -min 0 [get_ports wb_*]
+
+# scan
+# the chain pins run straight to the die's west edge, so they get the spine's budgets
+set_input_delay {*}$outside -max 350 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

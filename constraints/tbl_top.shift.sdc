@@ -1,0 +1,72 @@
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+if {![info exists ::writing_views]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
+set_load 5 [all_outputs]
+
+# scan shift holds the scan enable high
+set_case_analysis 1 [get_ports scan_en]
+
+# clock crossings
+# clk and pclk are asynchronous. Every signal between them enters a tbl_sync chain, and the APB handshake
+# keeps its data stable while the request is up, so a path needs a bound of one core period and no hold check.
+set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 943 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# resets
+# rst_n and presetn are asynchronous at the pins and enter only their two-flop synchronizers, which need
+# a bound on the wire and no hold check
+set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+source /opt/signoff/sdc.tcl
+set core [at_mean_arrival clk]
+set apb [at_mean_arrival pclk]
+
+# command
+set_input_delay {*}$core -max 520 [get_ports {cmd_valid cmd_data*}]
+set_input_delay {*}$core -min 0 [get_ports {cmd_valid cmd_data*}]
+set_output_delay {*}$core -max 520 [get_ports cmd_ready]
+set_output_delay {*}$core -min 0 [get_ports cmd_ready]
+
+# L1 request
+set_input_delay {*}$core -max 420 [get_ports l1_req_ready]
+set_input_delay {*}$core -min 0 [get_ports l1_req_ready]
+set_output_delay {*}$core -max 420 [get_ports {l1_req_valid l1_req_data*}]
+set_output_delay {*}$core -min 0 [get_ports {l1_req_valid l1_req_data*}]
+
+# sector return
+set_input_delay {*}$core -max 380 [get_ports {ret_valid ret_tag* ret_data*}]
+set_input_delay {*}$core -min 0 [get_ports {ret_valid ret_tag* ret_data*}]
+set_output_delay {*}$core -max 380 [get_ports ret_credit]
+set_output_delay {*}$core -min 0 [get_ports ret_credit]
+
+# writeback
+set_output_delay {*}$core -max 380 [get_ports wb_*]
+set_output_delay {*}$core -min 0 [get_ports wb_*]
+
+# APB
+set_input_delay {*}$apb -max 2000 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb -min 0 [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_output_delay {*}$apb -max 2000 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb -min 0 [get_ports {apb_prdata* apb_pready apb_pslverr}]
+
+# scan
+set_input_delay {*}$core -max 5000 [get_ports scan_in*]
+set_input_delay {*}$core -min 0 [get_ports scan_in*]
+set_output_delay {*}$core -max 5000 [get_ports scan_out*]
+set_output_delay {*}$core -min 0 [get_ports scan_out*]

@@ -1,0 +1,58 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = tbl_part
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(shell $(PYTHON_EXE) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_DIR)/designs/tbl_part.json))
+export SDC_FILE = $(CONSTRAINTS_DIR)/tbl_part.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export ASAP7_USE_VT = LVT RVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fakeregfile.*
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# synthesis
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+export DIE_AREA = 0 0 124.2 110.7
+export CORE_AREA = 1.08 1.08 123.12 109.62
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_macros.tcl
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/part_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.62
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 0
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
