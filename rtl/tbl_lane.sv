@@ -12,9 +12,11 @@ module tbl_lane (
   input  logic [5:0]   bc_entry,
   input  logic [255:0] bc_data,
   input  logic         ws_valid,
-  input  logic [2:0]   ws_slot,
+  input  logic [7:0]   ws_pick,
   input  logic [1:0]   ws_comp,
-  input  logic [6:0]   ws_fmt,
+  input  logic [4:0]   ws_width,
+  input  logic [4:0]   ws_type,
+  input  logic [3:0]   ws_present,
   output logic         wb_valid,
   output logic [31:0]  wb_data
 );
@@ -241,16 +243,18 @@ module tbl_lane (
 
   // unpack
   tbl_unpack u_unpack (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (ws_valid),
-    .in_slot   (ws_slot),
-    .in_comp   (ws_comp),
-    .in_fmt    (ws_fmt),
-    .element   (element),
-    .out_valid (wb_valid),
-    .out_data  (wb_data)
+    .clk        (clk),
+    .reset_n    (reset_n),
+    .scan_en    (scan_en),
+    .in_valid   (ws_valid),
+    .in_pick    (ws_pick),
+    .in_comp    (ws_comp),
+    .in_width   (ws_width),
+    .in_type    (ws_type),
+    .in_present (ws_present),
+    .element    (element),
+    .out_valid  (wb_valid),
+    .out_data   (wb_data)
   );
 
 endmodule

@@ -86,12 +86,16 @@ module tbl_part (
     ws_mask_q <= ws_mask;
   end
 
-  // slot formats
-  logic [7:0][6:0] slot_fmt;
+  // slot formats, decoded ahead of the slot select because the select arrives late
+  logic [7:0][4:0] slot_width;
+  logic [7:0][4:0] slot_type;
+  logic [7:0][3:0] slot_present;
 
   for (genvar s = 0; s < 8; s++) begin : g_fmt
     logic       fmt_clk;
     logic [6:0] fmt_q;
+    logic [3:0] layout;
+    logic [2:0] number_type;
 
     tbl_icg u_gate (
       .clk     (clk),
@@ -104,12 +108,38 @@ module tbl_part (
       fmt_q <= wv_fmt_q;
     end
 
-    assign slot_fmt[s] = fmt_q;
+    assign layout = fmt_q[3:0];
+    assign number_type = fmt_q[6:4];
+
+    // 8-bit, 16-bit and 32-bit components, RGB10A2, RG11B10
+    assign slot_width[s][0] = layout <= 4'd2;
+    assign slot_width[s][1] = layout >= 4'd3 && layout <= 4'd5;
+    assign slot_width[s][2] = layout >= 4'd6 && layout <= 4'd9;
+    assign slot_width[s][3] = layout == 4'd10;
+    assign slot_width[s][4] = layout == 4'd11;
+
+    // unorm, snorm, uint, sint, float
+    for (genvar t = 0; t < 5; t++) begin : g_type
+      assign slot_type[s][t] = number_type == 3'(t);
+    end
+
+    always_comb begin
+      case (layout)
+        4'd0, 4'd3, 4'd6: slot_present[s] = 4'b0001;
+        4'd1, 4'd4, 4'd7: slot_present[s] = 4'b0011;
+        4'd8, 4'd11:      slot_present[s] = 4'b0111;
+        default:          slot_present[s] = 4'b1111;
+      endcase
+    end
   end
 
-  logic [6:0] ws_fmt;
+  logic [4:0] ws_width;
+  logic [4:0] ws_type;
+  logic [3:0] ws_present;
 
-  assign ws_fmt = slot_fmt[ws_slot_q];
+  assign ws_width = slot_width[ws_slot_q];
+  assign ws_type = slot_type[ws_slot_q];
+  assign ws_present = slot_present[ws_slot_q];
 
   // lanes
   logic [3:0] bc_lane;
@@ -117,6 +147,13 @@ module tbl_part (
 
   assign bc_lane = {4{bc_valid_q}} & bc_mask_q;
   assign ws_lane = {4{ws_valid_q}} & ws_mask_q;
+
+  // one-hot slot per lane, so each element select line drives one lane only
+  logic [3:0][7:0] ws_pick;
+
+  for (genvar i = 0; i < 4; i++) begin : g_pick
+    assign ws_pick[i] = ws_lane[i] ? 8'd1 << ws_slot_q : 8'd0;
+  end
 
   tbl_lane u_lane0 (
     .clk         (clk),
@@ -132,9 +169,11 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[0]),
-    .ws_slot     (ws_slot_q),
+    .ws_pick     (ws_pick[0]),
     .ws_comp     (ws_comp_q),
-    .ws_fmt      (ws_fmt),
+    .ws_width    (ws_width),
+    .ws_type     (ws_type),
+    .ws_present  (ws_present),
     .wb_valid    (wb_mask[0]),
     .wb_data     (wb_data[31:0])
   );
@@ -153,9 +192,11 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[1]),
-    .ws_slot     (ws_slot_q),
+    .ws_pick     (ws_pick[1]),
     .ws_comp     (ws_comp_q),
-    .ws_fmt      (ws_fmt),
+    .ws_width    (ws_width),
+    .ws_type     (ws_type),
+    .ws_present  (ws_present),
     .wb_valid    (wb_mask[1]),
     .wb_data     (wb_data[63:32])
   );
@@ -174,9 +215,11 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[2]),
-    .ws_slot     (ws_slot_q),
+    .ws_pick     (ws_pick[2]),
     .ws_comp     (ws_comp_q),
-    .ws_fmt      (ws_fmt),
+    .ws_width    (ws_width),
+    .ws_type     (ws_type),
+    .ws_present  (ws_present),
     .wb_valid    (wb_mask[2]),
     .wb_data     (wb_data[95:64])
   );
@@ -195,9 +238,11 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[3]),
-    .ws_slot     (ws_slot_q),
+    .ws_pick     (ws_pick[3]),
     .ws_comp     (ws_comp_q),
-    .ws_fmt      (ws_fmt),
+    .ws_width    (ws_width),
+    .ws_type     (ws_type),
+    .ws_present  (ws_present),
     .wb_valid    (wb_mask[3]),
     .wb_data     (wb_data[127:96])
   );

@@ -3,47 +3,30 @@ module tbl_unpack (
   input  logic              reset_n,
   input  logic              scan_en,
   input  logic              in_valid,
-  input  logic [2:0]        in_slot,
+  input  logic [7:0]        in_pick,
   input  logic [1:0]        in_comp,
-  input  logic [6:0]        in_fmt,
+  input  logic [4:0]        in_width,
+  input  logic [4:0]        in_type,
+  input  logic [3:0]        in_present,
   input  logic [7:0][127:0] element,
   output logic              out_valid,
   output logic [31:0]       out_data
 );
 
-  localparam logic [2:0] TYPE_UNORM = 3'd0;
-  localparam logic [2:0] TYPE_SNORM = 3'd1;
-  localparam logic [2:0] TYPE_UINT  = 3'd2;
-  localparam logic [2:0] TYPE_SINT  = 3'd3;
-  localparam logic [2:0] TYPE_FLOAT = 3'd4;
-
   // format decode
-  logic [3:0] layout;
-  logic [2:0] number_type;
-  logic       unorm;
-  logic       snorm;
-  logic       sint;
-  logic       integer_type;
-  logic       float_type;
-
-  assign layout = in_fmt[3:0];
-  assign number_type = in_fmt[6:4];
-  assign unorm = number_type == TYPE_UNORM;
-  assign snorm = number_type == TYPE_SNORM;
-  assign sint = number_type == TYPE_SINT;
-  assign integer_type = number_type == TYPE_UINT || number_type == TYPE_SINT;
-  assign float_type = number_type == TYPE_FLOAT;
-
+  logic unorm;
+  logic snorm;
+  logic sint;
+  logic integer_type;
+  logic float_type;
   logic missing;
 
-  always_comb begin
-    case (layout)
-      4'd0, 4'd3, 4'd6: missing = in_comp != 2'd0;
-      4'd1, 4'd4, 4'd7: missing = in_comp[1];
-      4'd8, 4'd11:      missing = in_comp == 2'd3;
-      default:          missing = 1'b0;
-    endcase
-  end
+  assign unorm = in_type[0];
+  assign snorm = in_type[1];
+  assign sint = in_type[3];
+  assign integer_type = in_type[2] | in_type[3];
+  assign float_type = in_type[4];
+  assign missing = !in_present[in_comp];
 
   // component width
   logic bits8;
@@ -54,13 +37,13 @@ module tbl_unpack (
   logic e5m6;
   logic e5m5;
 
-  assign bits8 = layout <= 4'd2;
-  assign bits16 = layout >= 4'd3 && layout <= 4'd5;
-  assign bits32 = layout >= 4'd6 && layout <= 4'd9;
-  assign bits10 = layout == 4'd10 && in_comp != 2'd3;
-  assign bits2 = layout == 4'd10 && in_comp == 2'd3;
-  assign e5m6 = layout == 4'd11 && in_comp != 2'd2;
-  assign e5m5 = layout == 4'd11 && in_comp == 2'd2;
+  assign bits8 = in_width[0];
+  assign bits16 = in_width[1];
+  assign bits32 = in_width[2];
+  assign bits10 = in_width[3] && in_comp != 2'd3;
+  assign bits2 = in_width[3] && in_comp == 2'd3;
+  assign e5m6 = in_width[4] && in_comp != 2'd2;
+  assign e5m5 = in_width[4] && in_comp == 2'd2;
 
   // conversion chosen for this beat, at most one is set
   logic unorm8;
@@ -107,7 +90,13 @@ module tbl_unpack (
   logic [10:0]  field11;
   logic [9:0]   field_e5m5;
 
-  assign slot_element = element[in_slot];
+  always_comb begin
+    slot_element = 128'd0;
+    for (int s = 0; s < 8; s++) begin
+      slot_element = slot_element | ({128{in_pick[s]}} & element[s]);
+    end
+  end
+
   assign field32 = slot_element[{in_comp, 5'd0} +: 32];
   assign field16 = slot_element[{1'b0, in_comp, 4'd0} +: 16];
   assign field8 = slot_element[{2'b00, in_comp, 3'd0} +: 8];
@@ -125,6 +114,7 @@ module tbl_unpack (
 
   // the snorm count runs on the sign run of the ones' complement (folded) value
   // it is one too high exactly when the magnitude is a power of two, and stage 2 then reads one bit higher
+  // the magnitude flips the bits above the lowest one of a negative value, which keeps an adder off the path
   logic [6:0]  folded8;
   logic [6:0]  magnitude8;
   logic [6:0]  run8;
@@ -144,24 +134,44 @@ module tbl_unpack (
   logic        power2;
 
   assign folded8 = field8[6:0] ^ {7{field8[7]}};
-  assign magnitude8 = folded8 + {6'd0, field8[7]};
   assign run8 = field8[7:1] ^ field8[6:0];
   assign power8 = field8[7] && ((folded8 >> 1) & ~folded8) == 7'd0;
 
+  always_comb begin
+    for (int i = 0; i < 7; i++) begin
+      magnitude8[i] = field8[i] ^ (field8[7] && (field8[6:0] & ((7'd1 << i) - 7'd1)) != 7'd0);
+    end
+  end
+
   assign folded16 = field16[14:0] ^ {15{field16[15]}};
-  assign magnitude16 = folded16 + {14'd0, field16[15]};
   assign run16 = field16[15:1] ^ field16[14:0];
   assign power16 = field16[15] && ((folded16 >> 1) & ~folded16) == 15'd0;
 
+  always_comb begin
+    for (int i = 0; i < 15; i++) begin
+      magnitude16[i] = field16[i] ^ (field16[15] && (field16[14:0] & ((15'd1 << i) - 15'd1)) != 15'd0);
+    end
+  end
+
   assign folded32 = field32[30:0] ^ {31{field32[31]}};
-  assign magnitude32 = folded32 + {30'd0, field32[31]};
   assign run32 = field32[31:1] ^ field32[30:0];
   assign power32 = field32[31] && ((folded32 >> 1) & ~folded32) == 31'd0;
 
+  always_comb begin
+    for (int i = 0; i < 31; i++) begin
+      magnitude32[i] = field32[i] ^ (field32[31] && (field32[30:0] & ((31'd1 << i) - 31'd1)) != 31'd0);
+    end
+  end
+
   assign folded10 = field10[8:0] ^ {9{field10[9]}};
-  assign magnitude10 = folded10 + {8'd0, field10[9]};
   assign run10 = field10[9:1] ^ field10[8:0];
   assign power10 = field10[9] && ((folded10 >> 1) & ~folded10) == 9'd0;
+
+  always_comb begin
+    for (int i = 0; i < 9; i++) begin
+      magnitude10[i] = field10[i] ^ (field10[9] && (field10[8:0] & ((9'd1 << i) - 9'd1)) != 9'd0);
+    end
+  end
 
   assign power2 = field2[1];
 
