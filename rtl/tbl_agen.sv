@@ -7,6 +7,7 @@ module tbl_agen #(
 
   input  logic                         hd_valid,
   input  logic [44:0]                  hd_base,
+  input  logic [11:0]                  hd_offset,
   input  logic [15:0]                  hd_stride,
   input  logic [31:0]                  hd_exec,
   input  logic [2:0]                   hd_slot,
@@ -29,7 +30,7 @@ module tbl_agen #(
 
   localparam int LANES = LANES_PER_CYCLE;
 
-  // global stall from the coalescer
+  // the whole pipeline holds while the coalescer is full
   logic advance;
 
   assign advance = !ad_valid || ad_ready;
@@ -138,6 +139,7 @@ module tbl_agen #(
   logic [LANES-1:0]  select_active;
   logic [15:0]       select_stride;
   logic [44:0]       select_base;
+  logic [11:0]       select_offset;
   logic [2:0]        select_slot;
   logic [3:0]        select_last_byte;
   logic [4:0]        select_first;
@@ -157,17 +159,18 @@ module tbl_agen #(
     select_active <= group_active;
     select_stride <= hd_stride;
     select_base <= hd_base;
+    select_offset <= hd_offset;
     select_slot <= hd_slot;
     select_last_byte <= hd_last_byte;
     select_first <= lane_next;
     select_last <= group_last;
   end
 
-  // stage 2: the sixteen partial products and the base reduced to two rows
-  // by carry-save layers, all modulo 2^45
+  // stage 2: the sixteen partial products, the base and the offset reduced
+  // to two rows by carry-save layers, all modulo 2^45
   function automatic int rows_after(int layers);
     int rows;
-    rows = 17;
+    rows = 18;
     for (int k = 0; k < layers; k++) begin
       rows = 2 * (rows / 3) + rows % 3;
     end
@@ -180,12 +183,13 @@ module tbl_agen #(
   logic [44:0] tree_carry [LANES];
 
   for (genvar i = 0; i < LANES; i++) begin : g_tree
-    logic [44:0] row [LAYERS+1][17] /* verilator split_var */;
+    logic [44:0] row [LAYERS+1][18] /* verilator split_var */;
 
     for (genvar j = 0; j < 16; j++) begin : g_product
       assign row[0][j] = select_stride[j] ? (45'(select_index[i]) << j) : 45'd0;
     end
     assign row[0][16] = select_base;
+    assign row[0][17] = {33'd0, select_offset};
 
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
       localparam int ROWS = rows_after(layer);

@@ -69,16 +69,17 @@ module tbl_apb (
     .q   (acknowledge_pclk)
   );
 
-  // apb transfer control
-  // a transfer is launched from any of its access cycles, so one that
-  // starts while the synchronized reset is still releasing is not lost
+  // a transfer is launched from any of its access cycles, so one that starts
+  // while the synchronized reset is still releasing is not lost; nothing is
+  // launched in reset, where the bus may be undefined
   logic launch;
   logic finish;
 
   assign launch = !apb_rst && apb_psel && apb_penable && !apb_pready && !request && !acknowledge_pclk;
   assign finish = request && acknowledge_pclk;
 
-  // request holding registers, never reset
+  // request holding registers
+  // they are never reset, so a request that the core side has seen stays whole
   logic        hold_gclk;
   logic [9:0]  hold_word;
   logic        hold_misaligned;
@@ -207,11 +208,21 @@ module tbl_apb (
       count_dropped <= '0;
       count_bad_format <= '0;
     end else begin
-      count_waves <= count_waves + {31'd0, ev_wave};
-      count_requests <= count_requests + {31'd0, ev_request};
-      count_returns <= count_returns + {31'd0, ev_return};
-      count_dropped <= count_dropped + {31'd0, ev_drop};
-      count_bad_format <= count_bad_format + {31'd0, ev_bad_format};
+      if (ev_wave) begin
+        count_waves <= count_waves + 32'd1;
+      end
+      if (ev_request) begin
+        count_requests <= count_requests + 32'd1;
+      end
+      if (ev_return) begin
+        count_returns <= count_returns + 32'd1;
+      end
+      if (ev_drop) begin
+        count_dropped <= count_dropped + 32'd1;
+      end
+      if (ev_bad_format) begin
+        count_bad_format <= count_bad_format + 32'd1;
+      end
     end
   end
 

@@ -26,6 +26,7 @@ module tbl_cmd (
 
   output logic         hd_valid,
   output logic [44:0]  hd_base,
+  output logic [11:0]  hd_offset,
   output logic [15:0]  hd_stride,
   output logic [31:0]  hd_exec,
   output logic [2:0]   hd_slot,
@@ -142,15 +143,17 @@ module tbl_cmd (
   assign sa_valid = decode;
   assign sa_count = header_count;
   assign sa_dest = header_dest;
-  assign ev_wave = decode;
-  assign ev_bad_format = decode && !format_ok;
 
-  // wave descriptor to the partitions
+  // wave descriptor to the partitions, and the counter events
   always_ff @(posedge clk) begin
     if (core_rst) begin
       wv_valid <= 1'b0;
+      ev_wave <= 1'b0;
+      ev_bad_format <= 1'b0;
     end else begin
       wv_valid <= decode;
+      ev_wave <= decode;
+      ev_bad_format <= decode && !format_ok;
     end
   end
 
@@ -160,15 +163,14 @@ module tbl_cmd (
   end
 
   // decoded headers for the address generator
-  logic [44:0] decoded_base;
   logic [31:0] decoded_exec;
 
-  assign decoded_base = header_base + {33'd0, header_offset};
   assign decoded_exec = format_ok ? header_exec : 32'd0;
 
   logic        queue_write;
   logic        queue_read;
   logic [44:0] queue_base [2];
+  logic [11:0] queue_offset [2];
   logic [15:0] queue_stride [2];
   logic [31:0] queue_exec [2];
   logic [2:0]  queue_slot [2];
@@ -177,6 +179,7 @@ module tbl_cmd (
   for (genvar i = 0; i < 2; i++) begin : g_queue
     logic        entry_gclk;
     logic [44:0] entry_base;
+    logic [11:0] entry_offset;
     logic [15:0] entry_stride;
     logic [31:0] entry_exec;
     logic [2:0]  entry_slot;
@@ -190,7 +193,8 @@ module tbl_cmd (
     );
 
     always_ff @(posedge entry_gclk) begin
-      entry_base <= decoded_base;
+      entry_base <= header_base;
+      entry_offset <= header_offset;
       entry_stride <= header_stride;
       entry_exec <= decoded_exec;
       entry_slot <= sa_slot;
@@ -198,6 +202,7 @@ module tbl_cmd (
     end
 
     assign queue_base[i] = entry_base;
+    assign queue_offset[i] = entry_offset;
     assign queue_stride[i] = entry_stride;
     assign queue_exec[i] = entry_exec;
     assign queue_slot[i] = entry_slot;
@@ -206,6 +211,7 @@ module tbl_cmd (
 
   assign hd_valid = queue_count != 2'd0;
   assign hd_base = queue_base[queue_read];
+  assign hd_offset = queue_offset[queue_read];
   assign hd_stride = queue_stride[queue_read];
   assign hd_exec = queue_exec[queue_read];
   assign hd_slot = queue_slot[queue_read];
@@ -271,8 +277,9 @@ module tbl_cmd (
     end
   end
 
-  // cmd_ready for the next cycle counts no pop of this cycle, to keep the
-  // coalescer's stall off this path; three index entries still sustain one beat a cycle
+  // ready for the next cycle ignores this cycle's pop, which keeps the
+  // address generator off the path to cmd_ready; three index entries still
+  // take one beat a cycle
   logic ready_next;
 
   always_comb begin

@@ -48,10 +48,25 @@ module tbl_coal #(
   localparam int POSITION_BITS = (LANES > 2) ? 2 : 1;
 
   // straddle and compare with the previous active lane of the wave
+  // a straddled lane's high sector is compared as its low sector plus a flag,
+  // and sector_follows tests a == b + 1 bit by bit (the carry that each bit
+  // needs must be the one the bit below produces), so no carry chain is built
+  function automatic logic sector_follows(logic [39:0] sector, logic [39:0] previous);
+    logic follows;
+    follows = sector[0] != previous[0];
+    for (int b = 1; b < 40; b++) begin
+      follows = follows && ((sector[b] == previous[b]) == (sector[b-1] || !previous[b-1]));
+    end
+    return follows;
+  endfunction
+
   logic              previous_valid;
   logic [39:0]       previous_sector;
+  logic              previous_upper;
   logic              chain_valid;
   logic [39:0]       chain_sector;
+  logic              chain_upper;
+  logic              chain_same;
   logic [39:0]       in_sector [LANES];
   logic [4:0]        in_offset [LANES];
   logic [LANES-1:0]  in_straddle;
@@ -60,20 +75,40 @@ module tbl_coal #(
   always_comb begin
     chain_valid = previous_valid && (ad_first != 5'd0);
     chain_sector = previous_sector;
+    chain_upper = previous_upper;
     for (int i = 0; i < LANES; i++) begin
       in_sector[i] = ad_address[45*i+5 +: 40];
       in_offset[i] = ad_address[45*i +: 5];
       in_straddle[i] = ad_active[i] && (({1'b0, in_offset[i]} + {2'b0, ad_last_byte}) >= 6'd32);
-      in_new[i] = ad_active[i] && (!chain_valid || (in_sector[i] != chain_sector));
+      chain_same = chain_upper ? sector_follows(in_sector[i], chain_sector) : (in_sector[i] == chain_sector);
+      in_new[i] = ad_active[i] && !(chain_valid && chain_same);
       if (ad_active[i]) begin
         chain_valid = 1'b1;
-        chain_sector = in_sector[i] + {39'd0, in_straddle[i]};
+        chain_sector = in_sector[i];
+        chain_upper = in_straddle[i];
       end
     end
   end
 
-  // beat register
+  // beat register, with a spare behind it
+  // ad_ready comes from the spare register alone, so that l1_req_ready and
+  // al_ready stall the coalescer in the cycle they arrive without reaching
+  // back through the address generator into command decode
+  logic              accept;
+  logic              spare_valid;
+  logic              spare_load;
+  logic              spare_gclk;
+  logic [39:0]       spare_sector [LANES];
+  logic [4:0]        spare_offset [LANES];
+  logic [LANES-1:0]  spare_straddle;
+  logic [LANES-1:0]  spare_new;
+  logic [LANES-1:0]  spare_active;
+  logic [2:0]        spare_slot;
+  logic [4:0]        spare_first;
+  logic              spare_last;
+
   logic              beat_valid;
+  logic              beat_free;
   logic              beat_load;
   logic              beat_gclk;
   logic [39:0]       beat_sector [LANES];
@@ -85,7 +120,30 @@ module tbl_coal #(
   logic [4:0]        beat_first;
   logic              beat_last;
 
-  assign beat_load = ad_valid && ad_ready;
+  assign ad_ready = !spare_valid;
+  assign accept = ad_valid && !spare_valid;
+  assign beat_load = beat_free && (spare_valid || accept);
+  assign spare_load = accept && !beat_free;
+
+  tbl_icg u_icg_spare (
+    .clk     (clk),
+    .en      (spare_load),
+    .scan_en (scan_en),
+    .gclk    (spare_gclk)
+  );
+
+  always_ff @(posedge spare_gclk) begin
+    for (int i = 0; i < LANES; i++) begin
+      spare_sector[i] <= in_sector[i];
+      spare_offset[i] <= in_offset[i];
+    end
+    spare_straddle <= in_straddle;
+    spare_new <= in_new;
+    spare_active <= ad_active;
+    spare_slot <= ad_slot;
+    spare_first <= ad_first;
+    spare_last <= ad_last;
+  end
 
   tbl_icg u_icg_beat (
     .clk     (clk),
@@ -96,23 +154,41 @@ module tbl_coal #(
 
   always_ff @(posedge beat_gclk) begin
     for (int i = 0; i < LANES; i++) begin
-      beat_sector[i] <= in_sector[i];
-      beat_offset[i] <= in_offset[i];
+      beat_sector[i] <= spare_valid ? spare_sector[i] : in_sector[i];
+      beat_offset[i] <= spare_valid ? spare_offset[i] : in_offset[i];
     end
-    beat_straddle <= in_straddle;
-    beat_new <= in_new;
-    beat_active <= ad_active;
-    beat_slot <= ad_slot;
-    beat_first <= ad_first;
-    beat_last <= ad_last;
+    beat_straddle <= spare_valid ? spare_straddle : in_straddle;
+    beat_new <= spare_valid ? spare_new : in_new;
+    beat_active <= spare_valid ? spare_active : ad_active;
+    beat_slot <= spare_valid ? spare_slot : ad_slot;
+    beat_first <= spare_valid ? spare_first : ad_first;
+    beat_last <= spare_valid ? spare_last : ad_last;
+  end
+
+  // last active lane so far, updated in beat order
+  logic previous_gclk;
+
+  tbl_icg u_icg_previous (
+    .clk     (clk),
+    .en      (accept),
+    .scan_en (scan_en),
+    .gclk    (previous_gclk)
+  );
+
+  always_ff @(posedge previous_gclk) begin
     previous_sector <= chain_sector;
+    previous_upper <= chain_upper;
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       previous_valid <= 1'b0;
-    end else if (beat_load) begin
-      previous_valid <= chain_valid;
+      spare_valid <= 1'b0;
+    end else begin
+      if (accept) begin
+        previous_valid <= chain_valid;
+      end
+      spare_valid <= beat_free ? 1'b0 : (spare_valid || accept);
     end
   end
 
@@ -149,7 +225,6 @@ module tbl_coal #(
   logic [POSITION_BITS-1:0] position_next;
   logic                     upper_next;
   logic [39:0]              alloc_base;
-  logic [39:0]              alloc_sector;
 
   assign allocate = |alloc_here;
   assign beat_done = taken[LANES-1];
@@ -167,8 +242,6 @@ module tbl_coal #(
       end
     end
   end
-
-  assign alloc_sector = alloc_base + {39'd0, |alloc_upper};
 
   // lane masks
   logic [5:0]  lane_number [LANES];
@@ -207,6 +280,7 @@ module tbl_coal #(
   logic [5:0]  open_entry;
   logic [1:0]  open_wrap;
   logic [39:0] open_sector;
+  logic        open_upper;
   logic [2:0]  open_slot;
   logic [31:0] open_mask;
   logic        closing;
@@ -216,7 +290,7 @@ module tbl_coal #(
   assign closing = open_valid && (allocate || open_final || (beat_done && beat_last));
   assign stall = (closing && l1_req_valid && !l1_req_ready) || (allocate && !al_ready);
   assign progress = !stall;
-  assign ad_ready = !beat_valid || (beat_done && progress);
+  assign beat_free = !beat_valid || (beat_done && progress);
 
   assign al_valid = allocate && progress;
   assign cl_valid = closing && progress;
@@ -237,8 +311,8 @@ module tbl_coal #(
       open_valid <= 1'b0;
       open_final <= 1'b0;
     end else begin
-      if (ad_ready) begin
-        beat_valid <= ad_valid;
+      if (beat_free) begin
+        beat_valid <= spare_valid || accept;
       end
 
       if (progress && beat_valid) begin
@@ -268,7 +342,8 @@ module tbl_coal #(
   always_ff @(posedge open_gclk) begin
     open_entry <= al_entry;
     open_wrap <= al_wrap;
-    open_sector <= alloc_sector;
+    open_sector <= alloc_base;
+    open_upper <= |alloc_upper;
     open_slot <= beat_slot;
   end
 
@@ -296,7 +371,7 @@ module tbl_coal #(
   );
 
   always_ff @(posedge request_gclk) begin
-    l1_req_data <= {open_wrap, open_entry, open_sector};
+    l1_req_data <= {open_wrap, open_entry, open_sector + {39'd0, open_upper}};
   end
 
   always_ff @(posedge clk) begin
