@@ -36,7 +36,7 @@ previous_grt = cts
 previous_route = grt
 previous_final = route
 
-.PHONY: all ci clean-stamps FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) views,$(l)-$(s)))
+.PHONY: all ci clean-stamps check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) views,$(l)-$(s)))
 
 all: tbl_top-final
 
@@ -92,7 +92,18 @@ ci: tbl_part-place
 	    RUN_LOG_NAME_STEM=place_checks_$$mode || exit 1; \
 	done
 	$(PYTHON) scripts/check_flow.py build/tbl_part tbl_part
-	$(PYTHON) scripts/check_floorplan.py tbl_part $(call results,tbl_part)/3_place.odb
+	$(call check_floorplan,tbl_part,3_place)
+
+# floorplan check
+# the bad case must fail, so that a check that passes everything is caught
+check_floorplan = LEVEL=$(1) ODB=$(call results,$(1))/$(2).odb START_ODB=$(call results,$(1))/2_floorplan.odb \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 $(3) openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-%:
+	$(call check_floorplan,$*,3_place)
+
+check-floorplan-bad:
+	! $(call check_floorplan,tbl_part,3_place,APPLY=tests/cases/floorplan_bad.tcl)
 
 clean-stamps:
 	rm -rf build/stamps

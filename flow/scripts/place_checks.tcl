@@ -20,34 +20,59 @@ check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -
 # OpenSTA passes no clock edge through an ICG whose SE is held at 1, so in shift mode the registers
 # behind every gate read as unclocked; those endpoints are listed apart and the rest must be none
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
-proc source_register {name} {
-  set bterm [[ord::get_db_block] findBTerm $name]
-  if {$bterm eq "NULL"} {
-    set inst [file dirname $name]
-    foreach candidate [list $inst [string map {[ \\[ ] \\]} $inst]] {
-      if {[[ord::get_db_block] findInst $candidate] ne "NULL"} {
-        return [[ord::get_db_block] findInst $candidate]
-      }
-    }
-    return NULL
+# netlist names escape their brackets in the database
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
   }
-  set net [$bterm getNet]
-  while {$net ne "NULL"} {
-    set driver [clock_driver $net]
-    if {$driver eq "NULL"} {
-      return NULL
-    }
-    set inst [$driver getInst]
-    if {[$inst findITerm CLK] ne "NULL"} {
-      return $inst
-    }
-    set input [$inst findITerm A]
-    if {$input eq "NULL"} {
-      return NULL
-    }
-    set net [$input getNet]
+  return $inst
+}
+
+proc gated_register {inst} {
+  set clock [$inst findITerm CLK]
+  return [expr {$clock ne "NULL" && [clock_gated [$clock getNet]]}]
+}
+
+# an endpoint is excused when its own flop, or every register that starts a path to it, sits behind a gate
+proc behind_held_gate {name} {
+  set block [ord::get_db_block]
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
   }
-  return NULL
+  if {$pin eq ""} {
+    set pin [get_ports -quiet $name]
+  } else {
+    set inst [find_inst [file dirname [get_full_name $pin]]]
+    if {$inst ne "NULL" && [gated_register $inst]} {
+      return 1
+    }
+  }
+  if {$pin eq ""} {
+    return 0
+  }
+  set registers 0
+  foreach cell [get_fanin -to $pin -startpoints_only -only_cells] {
+    if {![dict exists $::registers [get_full_name $cell]]} {
+      continue
+    }
+    set inst [find_inst [get_full_name $cell]]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL"} {
+      continue
+    }
+    if {![gated_register $inst]} {
+      return 0
+    }
+    incr registers
+  }
+  return [expr {$registers > 0}]
+}
+
+set registers {}
+foreach cell [all_registers -edge_triggered] {
+  dict set registers [get_full_name $cell] 1
 }
 set gated 0
 set open_endpoints {}
@@ -57,8 +82,7 @@ foreach line [split [read $report] \n] {
   if {$name eq "" || [string match Warning* $name]} {
     continue
   }
-  set register [source_register $name]
-  if {$mode eq "shift" && $register ne "NULL" && [clock_gated [[$register findITerm CLK] getNet]]} {
+  if {$mode eq "shift" && [behind_held_gate $name]} {
     incr gated
   } else {
     lappend open_endpoints $name

@@ -1,0 +1,62 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_SCRIPTS = $(PROJECT_DIR)/flow/scripts
+export CONSTRAINTS_DIR = $(PROJECT_DIR)/constraints
+export VIEWS_DIR = $(PROJECT_DIR)/build/views
+
+# design
+# the partition is read as its views, so its own sources stay out of the top's synthesis
+export PLATFORM = asap7
+export DESIGN_NAME = tbl_top
+PARTITION_SOURCES = rtl/tbl_part.sv rtl/tbl_lane.sv rtl/tbl_unpack.sv rtl/tbl_park_ram.sv
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(filter-out $(PARTITION_SOURCES),$(shell $(PYTHON_EXE) -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_DIR)/designs/tbl_top.json)))
+export SDC_FILE = $(CONSTRAINTS_DIR)/tbl_top.flow.sdc
+export FLOW_SDC = $(SDC_FILE)
+export ABC_CLOCK_PERIOD_IN_PS = 943
+
+export ASAP7_USE_VT = LVT RVT
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_fast.lib
+export ADDITIONAL_LEFS = $(VIEWS_DIR)/tbl_part.lef
+export ADDITIONAL_LIBS = $(VIEWS_DIR)/tbl_part_slow.lib
+export GDS_ALLOW_EMPTY = tbl_part
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/set_rc.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# synthesis
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+
+# floorplan
+# partitions of 124.2 x 110.7 um in two rows of four, 10 um channels, 5 um margins and a 37 um spine
+export DIE_AREA = 0 0 536.8 268.4
+export CORE_AREA = 1.08 1.08 535.68 267.3
+export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+export SCAN_CHAINS = 4
+export SCAN_FIRST_CHAIN = 32
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
