@@ -121,7 +121,7 @@ module tbl_tb;
   // bench takes far longer to compile than to run
   int     lanes = 32;
   int     slots = 64;
-  int     tags = 256;
+  int     records = 1024;
 
   // clocks
   initial begin
@@ -493,15 +493,16 @@ module tbl_tb;
   int          lane_done [64][32];
   logic [3:0]  lane_written [64][32];
 
-  // tracker entries as the bench allocates them, indexed by tag
-  int          entry_g [256];
-  logic [39:0] entry_sector [256];
-  int          entry_wave [256];
-  logic [31:0] entry_lanes [256];
-  bit          entry_low_half [256];
-  bit          entry_high_half [256];
-  bit          entry_returned [256];
-  int          entry_accept_edge [256];
+  // tracker entries as the bench allocates them, by allocation number modulo 1024; commands run up
+  // to eight waves ahead of the tracker, so one ring of 256 tags is not enough
+  int          entry_g [1024];
+  logic [39:0] entry_sector [1024];
+  int          entry_wave [1024];
+  logic [31:0] entry_lanes [1024];
+  bit          entry_low_half [1024];
+  bit          entry_high_half [1024];
+  bit          entry_returned [1024];
+  int          entry_accept_edge [1024];
   int          alloc_next = 0;
   int          request_next = 0;
   int          retire_next = 0;
@@ -613,7 +614,7 @@ module tbl_tb;
     for (int s = 0; s < slots; s++) begin
       wave_live[s] = 0;
     end
-    for (int t = 0; t < tags; t++) begin
+    for (int t = 0; t < records; t++) begin
       entry_returned[t] = 0;
     end
     alloc_next = 0;
@@ -649,10 +650,12 @@ module tbl_tb;
     if (cmd_queue.size() == 0) begin
       return;
     end
+    // a held header is withdrawn even if it was waiting, so that no header meets the table's clear
+    if (cmd_beat == 0 && cmd_hold_headers) begin
+      cmd_presenting = 0;
+      return;
+    end
     if (cmd_beat == 0 && !cmd_presenting) begin
-      if (cmd_hold_headers) begin
-        return;
-      end
       if (cmd_gap_percent > 0 && $urandom_range(99) < cmd_gap_percent) begin
         return;
       end
@@ -702,6 +705,10 @@ module tbl_tb;
       fail($sformatf("wave ring slot %0d still live", slot));
     end
     fmt = header_format(c.fmt_index, edge_time + period_ns, racing, other);
+    if (trace) begin
+      $display("header of wave %0d at edge %0d (%0.3f ns): FMT[%0d] = %h%s", waves_accepted, header_edge,
+               edge_time + period_ns, c.fmt_index, fmt, racing ? $sformatf(" or %h", other) : "");
+    end
     wave_live[slot] = 1;
     wave_number[slot] = waves_accepted;
     wave_dest[slot] = c.dest;
@@ -762,7 +769,7 @@ module tbl_tb;
         coalesce_lane(wave_coal[slot], lane_addr[slot][lane], wave_size[slot], low_g, straddle, new_count,
                       first_sector, second_sector);
         for (int n = 0; n < new_count; n++) begin
-          tag = alloc_next % 256;
+          tag = alloc_next % 1024;
           entry_g[tag] = alloc_next;
           entry_sector[tag] = (n == 0) ? first_sector : second_sector;
           entry_wave[tag] = slot;
@@ -774,11 +781,15 @@ module tbl_tb;
         end
         lane_low[slot][lane] = low_g;
         lane_due[slot][lane] = straddle ? 2 : 1;
-        entry_lanes[low_g % 256][lane] = 1;
+        if (trace) begin
+          $display("wave %0d lane %0d address %h entry %0d straddle %b", wave_number[slot], lane,
+                   lane_addr[slot][lane], low_g, straddle);
+        end
+        entry_lanes[low_g % 1024][lane] = 1;
         if (straddle) begin
-          entry_lanes[(low_g + 1) % 256][lane] = 1;
-          entry_low_half[low_g % 256] = 1;
-          entry_high_half[(low_g + 1) % 256] = 1;
+          entry_lanes[(low_g + 1) % 1024][lane] = 1;
+          entry_low_half[low_g % 1024] = 1;
+          entry_high_half[(low_g + 1) % 1024] = 1;
           stat_straddles++;
         end
       end
@@ -820,6 +831,10 @@ module tbl_tb;
     int slot;
     slot = entry_wave[tag];
     entry_returned[tag] = 1;
+    if (trace) begin
+      $display("return of allocation %0d at edge %0d: wave %0d lanes %h", entry_g[tag], sample_edge,
+               wave_number[slot], entry_lanes[tag]);
+    end
     for (int lane = 0; lane < lanes; lane++) begin
       if (entry_lanes[tag][lane] && wave_live[slot]) begin
         lane_due[slot][lane]--;
@@ -828,7 +843,7 @@ module tbl_tb;
         end
       end
     end
-    while (retire_next < request_next && entry_returned[retire_next % 256]) begin
+    while (retire_next < request_next && entry_returned[retire_next % 1024]) begin
       retire_next++;
     end
   endtask
@@ -880,14 +895,15 @@ module tbl_tb;
     if (l1_freeze || l1_credits == 0) begin
       return;
     end
-    if (l1_inject_percent > 0 && returned_history.size() > 0 && $urandom_range(99) < l1_inject_percent) begin
+    if (l1_inject_percent > 0 && pending_g.size() > 0 && returned_history.size() > 0 &&
+        $urandom_range(99) < l1_inject_percent) begin
       g = returned_history[$urandom_range(returned_history.size() - 1)];
       if (request_next <= g + 64) begin
         if ($urandom_range(1) == 0) begin
-          send_return(g % 256, 8'(g), ~sector_data(entry_sector[g % 256]), 0);
+          send_return(g % 1024, 8'(g), ~sector_data(entry_sector[g % 1024]), 0);
         end
         else begin
-          send_return(g % 256, 8'(g + 128), {8{$urandom}}, 0);
+          send_return(g % 1024, 8'(g + 128), {8{$urandom}}, 0);
         end
         return;
       end
@@ -902,7 +918,7 @@ module tbl_tb;
       g = pending_g[pick];
       pending_g.delete(pick);
       pending_due.delete(pick);
-      send_return(g % 256, 8'(g), sector_data(entry_sector[g % 256]), 1);
+      send_return(g % 1024, 8'(g), sector_data(entry_sector[g % 1024]), 1);
     end
   endtask
 
@@ -939,7 +955,7 @@ module tbl_tb;
     end
     last_activity_edge = edge_count;
     g = request_next;
-    tag = g % 256;
+    tag = g % 1024;
     if (g >= alloc_next) begin
       fail($sformatf("unexpected L1 request %h (tag %h sector %h): no entry is due", l1_req_data,
                      l1_req_data[47:40], l1_req_data[39:0]));
@@ -1410,8 +1426,16 @@ module tbl_tb;
     end
   endtask
 
-  task automatic program_format(int index, logic [6:0] value);
+  // headers are held around the write unless the caller wants them to race it
+  task automatic program_format(int index, logic [6:0] value, bit race = 0);
+    bit held;
+    held = cmd_hold_headers;
+    if (!race) begin
+      cmd_hold_headers = 1;
+      wait_edges(2);
+    end
     apb_write(12'(4 * index), {25'b0, value});
+    cmd_hold_headers = held;
   endtask
 
   task automatic check_table(string what);
@@ -1560,11 +1584,12 @@ module tbl_tb;
     end
     if (errors == 0) begin
       $display("BENCH PASS");
-      $finish;
     end
-    $display("[%s] %0d errors", test_name, errors);
-    $display("BENCH FAIL");
-    $error("%0d checks failed", errors);
+    else begin
+      $display("[%s] %0d errors", test_name, errors);
+      $display("BENCH FAIL");
+      $error("%0d checks failed", errors);
+    end
     $finish;
   endtask
 
@@ -1902,7 +1927,7 @@ module tbl_tb;
   task automatic wait_returned(int g);
     int start;
     start = edge_count;
-    while (!entry_returned[g % 256] && edge_count - start < 200) begin
+    while (!entry_returned[g % 1024] && edge_count - start < 200) begin
       @(posedge clk);
     end
   endtask
@@ -2179,6 +2204,8 @@ module tbl_tb;
       program_format(i, random_valid_format());
       program_format(j, random_valid_format());
       first_value = random_valid_format();
+      cmd_hold_headers = 1;
+      wait_edges(2);
       fork
         apb_access(1, 12'(4 * j), {25'h1ABCDE, random_valid_format()}, rdata, error);
         begin
@@ -2339,7 +2366,7 @@ module tbl_tb;
         cmd_queue.push_back(make_command(7, 4, (random_base() & ~45'h1F), 4, 0, 32'h0000_00FF));
       end
       wait_edges(20 + 7 * r);
-      program_format(7, {3'((r + 1) % 4), 4'h2});
+      program_format(7, {3'((r + 1) % 4), 4'h2}, 1);
       drain("racing FMT write");
     end
     races = stat_racing - races;
