@@ -26,31 +26,35 @@ reason = "scan flops are swapped in and the four chains are stitched by placemen
 
 [[timing.port]]
 name = "bc_*"
-modes = ["func"]
 input_ns = [0.0, 0.500]
 
 [[timing.port]]
 name = "ds_*"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "wv_*"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "ws_*"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "rst_n"
-modes = ["func"]
 input_ns = [0.0, 0.350]
 
 [[timing.port]]
 name = "wb_*"
+output_ns = [0.0, 0.500]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.350]
+
+[[timing.port]]
+name = "scan_out*"
 modes = ["func"]
 output_ns = [0.0, 0.500]
 

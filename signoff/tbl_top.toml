@@ -41,3 +41,42 @@ scheme = "reset"
 from = ["presetn"]
 modes = ["func"]
 reason = "APB reset pin, synchronized by two flops in pclk and again in clk"
+
+[[timing.port]]
+name = "cmd_*"
+modes = ["shift"]
+input_ns = [0.0, 0.520]
+output_ns = [0.0, 0.520]
+
+[[timing.port]]
+name = "l1_*"
+modes = ["shift"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "ret_*"
+modes = ["shift"]
+input_ns = [0.0, 0.380]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "wb_*"
+modes = ["shift"]
+output_ns = [0.0, 0.380]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 0.100]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.250]

@@ -43,6 +43,7 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 0
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # clock tree
