@@ -562,6 +562,7 @@ module tbl_tb;
   int          group_next = 0;
   bit          exact_latency = 0;
   int          latency_max = 0;
+  string       latency_worst = "";
   int          last_beat_edges [$];
   int          header_edges [$];
 
@@ -585,6 +586,7 @@ module tbl_tb;
   int          stat_empty_last = 0;
   int          stat_apb = 0;
   int          stat_racing = 0;
+  int          stat_cmd_low = 0;
   int          last_activity_edge = 0;
 
   // APB reset windows in which cmd_ready must be low
@@ -971,6 +973,12 @@ module tbl_tb;
       fail($sformatf("entry %0d (allocation %0d) requested while allocation %0d, the entry after it, is not retired",
                      g % 64, g, g - 63));
     end
+
+    // a request that is not its wave's last was closed by the next allocation, which is bound the same way
+    else if (g + 1 < wave_coal[entry_wave[tag]].next_g && g + 1 >= retire_next + 63) begin
+      fail($sformatf("entry %0d (allocation %0d) allocated while allocation %0d, the entry after it, is not retired",
+                     (g + 1) % 64, g + 1, g - 62));
+    end
     if (g - retire_next + 1 > stat_outstanding) begin
       stat_outstanding = g - retire_next + 1;
     end
@@ -1189,6 +1197,8 @@ module tbl_tb;
         latency = edge_count - lane_done[slot][lane];
         if (latency > latency_max) begin
           latency_max = latency;
+          latency_worst = $sformatf("wave %0d lane %0d, return sampled at edge %0d, component %0d at edge %0d",
+                                    wave_number[slot], lane, lane_done[slot][lane], comp, edge_count);
         end
       end
     end
@@ -1248,8 +1258,11 @@ module tbl_tb;
     sample_writeback();
     sample_request();
     sample_command();
-    if (edge_time >= cmd_low_from && edge_time <= cmd_low_to && cmd_ready !== 0) begin
-      fail($sformatf("cmd_ready high at %0.3f ns while the APB reset holds the format table", edge_time));
+    if (edge_time >= cmd_low_from && edge_time <= cmd_low_to) begin
+      stat_cmd_low++;
+      if (cmd_ready !== 0) begin
+        fail($sformatf("cmd_ready high at %0.3f ns while the APB reset holds the format table", edge_time));
+      end
     end
     if (edge_count - last_activity_edge > 4000 && !finished && (waves_in_flight() > 0 || pending_g.size() > 0)) begin
       fail("watchdog: no progress for 4000 cycles with work in flight");
@@ -1472,6 +1485,8 @@ module tbl_tb;
     l1_freeze = 1;
     fmt_saved = fmt_table;
     fmt_clear_time = fall;
+    cmd_low_from = fall + 3.0 * PCLK_PERIOD + 4.0 * period_ns;
+    cmd_low_to = 1.0e9;
     for (int i = 0; i < 16; i++) begin
       fmt_table[i] = 0;
       fmt_pending[i] = 0;
@@ -1480,7 +1495,6 @@ module tbl_tb;
     #(DRIVE / 2.0);
     presetn = 1;
     rise = $realtime;
-    cmd_low_from = fall + 3.0 * PCLK_PERIOD + 4.0 * period_ns;
     cmd_low_to = rise + 2.0 * period_ns;
     if (first_access) begin
       apb_access(1, address, wdata, rdata, first_error, 1);
@@ -1904,6 +1918,7 @@ module tbl_tb;
     note($sformatf("%0d waves of RGBA32 at stride 16, L1 round trip 48: last beats %0d to %0d over waves 10 to %0d",
                    waves, first, last, waves - 1));
     note($sformatf("headers accepted from edge %0d to %0d", header_edges[0], header_edges[waves - 1]));
+    note($sformatf("longest return to last component: %s", latency_worst));
     $display("FIGURE wave_cycles %0d", cycles);
     $display("FIGURE stream_latency %0d", latency_max);
     if (cycles > 16) begin
@@ -2193,6 +2208,8 @@ module tbl_tb;
       traffic();
     join_none
     wait_edges(300);
+    apb_reset(12, 0, 0, 0, first_error);
+    note($sformatf("APB reset of 12 pclk cycles in traffic: cmd_ready low at %0d edges", stat_cmd_low));
     apb_access(1, 12'h000, 32'h22, rdata, error);
     length = int'((apb_end_edge - apb_start_edge) * period_ns / PCLK_PERIOD) + 2;
     note($sformatf("a FMT write takes %0d clk cycles, about %0d pclk cycles", apb_end_edge - apb_start_edge,
@@ -2234,6 +2251,7 @@ module tbl_tb;
     traffic_on = 0;
     drain("APB reset");
     check_counters("end of APB reset");
+    note($sformatf("cmd_ready checked low at %0d edges inside the APB resets", stat_cmd_low));
   endtask
 
   task automatic test_both_resets();
@@ -2305,6 +2323,30 @@ module tbl_tb;
       end
       wait_core_ready();
     end
+    // every access ends with an error while the core is held in reset
+    old_value = fmt_table[3];
+    fork
+      core_reset(120);
+      begin
+        wait_edges(6);
+        apb_access(1, 12'h00C, {25'b0, random_valid_format()}, rdata, error);
+        if (!error) begin
+          fail("a FMT write ended without an error while the core was in reset");
+        end
+        apb_access(0, 12'h00C, 0, rdata, error);
+        if (!error) begin
+          fail("a FMT read ended without an error while the core was in reset");
+        end
+        apb_access(0, 12'h040, 0, rdata, error);
+        if (!error) begin
+          fail("a WAVES read ended without an error while the core was in reset");
+        end
+      end
+    join
+    wait_core_ready();
+    apb_expect(12'h00C, {25'b0, old_value}, "FMT[3] after a write refused during a core reset");
+    note("three accesses during a 120-cycle core reset ended with errors and changed nothing");
+
     for (int w = 0; w < 20; w++) begin
       cmd_queue.push_back(random_command($urandom_range(9), 3, $urandom_range(4, 1)));
     end
