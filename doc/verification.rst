@@ -1,0 +1,257 @@
+Brachiopod-TBL verification
+===========================
+
+The block is verified at its top level by one self-checking testbench,
+``tbl_tb`` in ``tb/tbl_tb.sv``, with the design instance ``dut`` of
+``tbl_top`` at its default parameters. The bench was written from the
+interface specification alone. Its expected values come from its own
+conversion and coalescing functions, which are compared at the start of
+every run with vectors written by the reference model ``model/tbl_ref.py``.
+All eight partitions are exercised through the top, so the partition has no
+bench of its own.
+
+Bench structure
+---------------
+
+The bench runs one process on ``clk`` that drives every core input 50 ps after
+a rising edge and reads every core output 100 ps after it. An output read
+there is the value "at edge *t*" in the specification's sense, and an input
+driven there is sampled at edge *t* + 1. The APB master works the same way on
+``pclk``. ``clk`` takes its period from ``+period_ns`` (0.943 ns by default)
+and ``pclk`` runs at 4 ns from an offset of 1.313 ns, so the two clocks slide
+across each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - part
+     - function
+   * - command driver
+     - Sends queued commands as one header and eight index beats, with
+       optional idle cycles. It gives each wave a destination tag whose low six
+       bits are the wave number, and it can withdraw a waiting header.
+   * - coalescing model
+     - Computes every lane's address, straddle and low entry as each index
+       beat is accepted, and appends the expected requests with their tags.
+       Entries are numbered from 0 with wrap 0 after every core reset.
+   * - L1 model
+     - Checks every request against the expected one, holds
+       ``l1_req_ready`` at a set percentage or low for long periods, and
+       returns sectors after a fixed round trip, a random latency, a latency
+       per half of a straddled element, or when the run releases them. It
+       sends only against a credit, counts credits from edge *r* + 16 and can
+       add duplicate and stale-wrap returns with corrupted data.
+   * - sector memory
+     - Gives every 32-bit word a value from a hash of its word address. About
+       one word in three is taken from a table of edge values (zeros, ones,
+       infinities, NaNs, subnormals, largest and smallest numbers).
+   * - register-file model
+     - Checks every writeback beat against the waves in flight, with the
+       expected value of every lane and component computed from sector
+       memory.
+   * - credit checker
+     - Checks the eight initial credits at edges *r* + 16 to *r* + 23, one
+       credit for every return sampled outside reset, and no credit without a
+       return to pay for it.
+   * - APB master and monitor
+     - Performs one transfer at a time, can start a transfer in the same
+       ``pclk`` cycle as a reset release and abandons a transfer when
+       ``presetn`` falls. The monitor checks ``apb_prdata`` in every cycle.
+   * - reset control
+     - Applies ``rst_n`` for a given number of cycles and resets the command
+       driver, the L1 model and the register-file model with it, as the
+       conditions of use require.
+   * - watchdog
+     - Fails a run that makes no progress for 4,000 cycles with work in
+       flight, or that runs past 400,000 cycles.
+
+A run prints one line for every failed check and ends with ``BENCH PASS``, or
+with ``BENCH FAIL`` and ``$error``. After 60 failures it stops early.
+``+trace`` prints every port transfer, every lane's entry and every header's
+format, and ``+seed`` changes the random choices.
+
+Checks
+------
+
+The following rules of the interface specification are checked in every
+run in which they apply.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - interface
+     - checks
+   * - command
+     - No beat is accepted during a core reset or an APB reset. A header is
+       accepted only while fewer than eight waves are in flight, and a wave
+       counts as in flight until its last beat. The format of a header is the
+       table entry at its acceptance, or either value while a write to that
+       entry is in progress.
+   * - L1 request
+     - Every request has the expected tag and sector, in entry order.
+       ``l1_req_valid`` and ``l1_req_data`` hold until acceptance. No entry is
+       requested or allocated while the entry after it is still in use, so
+       at most 63 are outstanding.
+   * - sector return
+     - A duplicate, a stale wrap or a return in reset changes no data.
+       Every return sampled outside reset gives exactly one credit. A credit
+       waits at most eight cycles more than the shortest credit delay of the
+       run.
+   * - writeback
+     - North and south control are equal in every cycle. Every active lane
+       gets components 0 to *c* - 1 exactly once with the expected value,
+       and no inactive lane is written. A group goes out in consecutive beats
+       from component 0 with one mask. Exactly one beat of a wave has
+       ``last`` high, it is the wave's final beat, and a wave with no active
+       lane gets it with an empty mask. A lane is written no earlier than
+       edge *t* + 5 after the return *t* that completes it.
+   * - scheduler
+     - A group includes every lane of its wave that was whole at edge
+       *e* - 5 for a group starting at edge *e*, and it starts only if no
+       older wave has such a lane waiting. This follows from the Writeback
+       section together with the latency of the Latency section.
+   * - APB
+     - ``apb_prdata`` is 0 except in the cycle where a read ends, no
+       transfer ends while ``presetn`` is low, and the error response and the
+       read value follow the APB registers section.
+   * - resets
+     - From the third edge after ``rst_n`` falls until edge *r* + 1,
+       ``cmd_ready``, ``l1_req_valid`` and the writeback valids are low, and
+       ``ret_credit`` is low until edge *r* + 15. ``cmd_ready`` is low in the
+       part of an APB reset in which the synchronized reset is asserted in
+       both readings of its synchronizer chain, from 3 ``pclk`` plus 4 ``clk``
+       cycles after ``presetn`` falls until 2 ``clk`` cycles after it rises.
+   * - counters
+     - At the end of every run, and in some runs between phases, the five
+       counters equal the bench's own counts since the last reset.
+
+Runs
+----
+
+The runs are named by their ``+test`` argument. Each prints what it
+exercised, with the number of waves, beats, lane components, requests,
+returns, dropped returns and APB transfers checked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 54 16 16
+
+   * - run
+     - stimulus
+     - figures
+     - design review
+   * - ``workload``
+     - 40 waves of RGBA32 FLOAT, stride 16 from a 32-byte aligned base, all
+       lanes, four components, L1 round trip 48 cycles with ready always high.
+       The steady state is taken over the last beats of waves 10 to 39.
+     - ``wave_cycles`` (at most 16), ``stream_latency`` (at most 11)
+     - O1, O4, B4
+   * - ``latency``
+     - One wave at a time with its returns released one by one and nothing
+       else in flight: all lanes in one sector, all lanes on one element, and
+       one straddled element with its halves in either order, for eight
+       formats and counts 1 to 4. Component *k* must be at edge
+       *t* + 5 + *k*.
+     - ``sector_latency`` (at most 11)
+     - O1
+   * - ``formats``
+     - The reference model's wave vectors, then all 128 layout and type codes
+       in the table, four waves each with counts 1 to 4, at random aligned,
+       unaligned, straddling, sparse, stride 0, large-stride and
+       top-of-address-space addresses. Random latency, ready 80 %.
+     -
+     - O3 (invalid formats)
+   * - ``straddle``
+     - Waves in which every lane straddles (stride 64, 16-byte elements at
+       byte 24), so that one wave fills the ring. Low halves at 6 cycles and
+       high halves at 140, the reverse, halves in consecutive cycles in both
+       orders, two and three cycles apart, and random order, across many ring
+       wraps.
+     -
+     - O2
+   * - ``stress``
+     - Random waves of every address kind (stride 0, large strides, exec mask
+       0 and one lane, invalid formats) with random latency, ready stalls and
+       5 % duplicate and stale returns, then returns held for 250 cycles, then
+       ready held low for 400 cycles with 25 % injected returns. The run
+       fails unless 63 entries and eight waves were outstanding at once.
+     -
+     - O2, O3, L3
+   * - ``core_reset``
+     - All 16 table entries programmed with different values, then three
+       core resets of 8 cycles in random traffic. Each starts a header in the
+       first cycle after ``rst_n`` rises, releases the L1 at edge *r* + 16
+       and reads back the table. One reset has returns driven during it.
+       Finally one wave uses each entry.
+     -
+     - L1, L2, L4, L6, R1
+   * - ``apb_reset``
+     - One APB reset of 12 ``pclk`` cycles, then APB resets of 4 ``pclk``
+       cycles started in each cycle of a FMT write, all in traffic. A write
+       starts in the first ``pclk`` cycle after each reset, and the table and
+       the counters must be cleared.
+     -
+     - L4, R1
+   * - ``both_resets``
+     - Both resets together at their minimum lengths from a state reached
+       by random traffic, then a core reset started in each ``clk`` cycle of
+       a FMT write and of a FMT read, and three accesses during a 120-cycle
+       core reset. A write that ended with an error changed nothing, one
+       that ended without an error took effect, and a read without an error
+       returned the entry.
+     -
+     - L7, L8, R2
+   * - ``apb``
+     - Every FMT entry with random 32-bit values, writes to every counter,
+       reads and writes of unmapped and misaligned offsets, counters after
+       traffic with duplicate returns, and six FMT writes that change the
+       type of an entry under a stream of headers that use it.
+     -
+     -
+
+Reference model and vectors
+---------------------------
+
+``model/tbl_ref.py`` models the specification in exact arithmetic with
+Python's ``fractions``. It covers format validity, the conversion of every
+layout, type and component (with the defaults of missing components), lane
+addresses, straddle, coalescing into numbered entries with their wraps, and
+the expected writeback of a wave from sector memory. The vectors are written
+by ``python3 model/tbl_ref.py vectors tests/cases``, which first runs the
+model's own checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``fmt_valid.hex``
+     - validity of each of the 128 format codes
+   * - ``unpack.hex``
+     - format, component, element and result, with edge values for every
+       valid format and component and random elements
+   * - ``mem.hex``
+     - sector memory content of 64 sectors
+   * - ``coalesce.txt``
+     - 48 waves with their first allocation, every lane's address, straddle
+       and low entry, and the expected requests
+   * - ``waves.txt``
+     - 25 waves with the expected components of every active lane
+
+What is not checked
+-------------------
+
+- Scan shift and the scan ports (scan_en is held at 0).
+- LANES_PER_CYCLE other than 2, because the bench does not override
+  parameters.
+- The exact delay from a return to its credit, beyond the bound above, and
+  the cycle in which the synchronized APB reset is asserted.
+- When a wave with no lane due gets its empty last beat, beyond that it
+  gets one.
+- Counter wrap at 2^32.
+- Unknown values, because Verilator has two states. The four-state Icarus
+  run covers the outputs after reset.
+- Clock periods other than 0.943 ns and 4 ns.
