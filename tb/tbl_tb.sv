@@ -2438,6 +2438,13 @@ module tbl_tb;
       fmt_pending[i] = 0;
       fmt_commit_known[i] = 0;
     end
+
+    // gate-level runs fill uninitialised bench variables, so every table starts cleared here
+    reset_core_models();
+    for (int s = 0; s < slots; s++) begin
+      wave_racing[s] = 0;
+      wave_number[s] = 0;
+    end
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
