@@ -982,6 +982,9 @@ module tbl_tb;
     if (g - retire_next + 1 > stat_outstanding) begin
       stat_outstanding = g - retire_next + 1;
     end
+    if (g + 1 < wave_coal[entry_wave[tag]].next_g && g - retire_next + 2 > stat_outstanding) begin
+      stat_outstanding = g - retire_next + 2;
+    end
     request_next++;
     count_requests++;
     stat_requests++;
