@@ -66,9 +66,11 @@ module tbl_top #(
   // partition. The keep attribute stops synthesis from merging the copies.
   logic [7:0] part_rst_n;
 
-  (* keep *)
-  always_ff @(posedge clk) begin
-    part_rst_n <= {8{~core_rst}};
+  for (genvar p = 0; p < 8; p++) begin : g_part_rst
+    (* keep *)
+    always_ff @(posedge clk) begin
+      part_rst_n[p] <= ~core_rst;
+    end
   end
 
   // format table and counters
@@ -117,6 +119,7 @@ module tbl_top #(
   logic         hd_valid;
   logic [44:0]  hd_base;
   logic [15:0]  hd_stride;
+  logic [11:0]  hd_offset;
   logic [31:0]  hd_exec;
   logic [2:0]   hd_slot;
   logic [3:0]   hd_last_byte;
@@ -148,6 +151,7 @@ module tbl_top #(
     .hd_valid      (hd_valid),
     .hd_base       (hd_base),
     .hd_stride     (hd_stride),
+    .hd_offset     (hd_offset),
     .hd_exec       (hd_exec),
     .hd_slot       (hd_slot),
     .hd_last_byte  (hd_last_byte),
@@ -176,6 +180,7 @@ module tbl_top #(
     .hd_valid     (hd_valid),
     .hd_base      (hd_base),
     .hd_stride    (hd_stride),
+    .hd_offset    (hd_offset),
     .hd_exec      (hd_exec),
     .hd_slot      (hd_slot),
     .hd_last_byte (hd_last_byte),

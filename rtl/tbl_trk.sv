@@ -54,8 +54,11 @@ module tbl_trk (
 );
 
   // return port register
+  // The entry field is also registered decoded, so that the lookup starts
+  // from one-hot selects.
   logic         port_valid;
   logic [7:0]   port_tag;
+  logic [63:0]  port_select;
   logic [255:0] port_data;
 
   always_ff @(posedge clk) begin
@@ -68,6 +71,7 @@ module tbl_trk (
 
   always_ff @(posedge clk) begin
     port_tag <= ret_tag;
+    port_select <= 64'd1 << ret_tag[5:0];
     port_data <= ret_data;
   end
 
@@ -102,24 +106,154 @@ module tbl_trk (
     end
   end
 
-  // broadcast seen by the due tables
-  logic        seen_valid;
-  logic [2:0]  seen_slot;
-  logic [31:0] seen_mask;
+  // tracker ring
+  // Entries are allocated at the head and retired at the tail. Free and open
+  // entries are told apart by the pointers, so each entry keeps only its
+  // outstanding and returned flags.
+  logic [5:0]  head;
+  logic [1:0]  head_wrap;
+  logic [5:0]  tail;
+  logic [63:0] outstanding;
+  logic [63:0] returned;
+  logic [63:0] below_head;
+  logic [31:0] entry_mask [64];
+  logic [2:0]  entry_slot [64];
+  logic        retire;
+  logic [5:0]  head_next;
+  logic [5:0]  tail_next;
+
+  assign al_entry = head;
+  assign al_wrap = head_wrap;
+
+  for (genvar e = 0; e < 64; e++) begin : g_entry
+    logic        entry_clk;
+    logic [31:0] mask;
+    logic [2:0]  slot;
+
+    tbl_icg u_entry_gate (
+      .clk     (clk),
+      .en      (cl_valid & (cl_entry == 6'(e))),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      mask <= cl_mask;
+      slot <= cl_slot;
+    end
+
+    assign entry_mask[e] = mask;
+    assign entry_slot[e] = slot;
+  end
+
+  // A request is on l1_req_data from the close edge on, so a return sampled
+  // at that edge cannot answer it. The entry is outstanding one edge later.
+  logic       close_valid;
+  logic [5:0] close_entry;
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
-      seen_valid <= 1'b0;
-      ev_drop <= 1'b0;
+      close_valid <= 1'b0;
     end else begin
-      seen_valid <= bc_valid;
-      ev_drop <= port_valid & ~bc_valid;
+      close_valid <= cl_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    seen_slot <= bc_slot;
-    seen_mask <= bc_mask;
+    close_entry <= cl_entry;
+  end
+
+  // tag lookup
+  // At most 63 entries are in use, so an outstanding entry below the head
+  // was allocated in the current pass and one at or above it in the previous
+  // pass. The wrap is checked that way instead of being stored per entry,
+  // and both cases are read out beside the mask so that the tag's wrap
+  // compare is the last step. The partitions qualify bc_mask with bc_valid.
+  logic        select_current;
+  logic        select_previous;
+  logic        wrap_current;
+  logic        wrap_previous;
+  logic        hit;
+  logic [31:0] hit_mask;
+  logic [2:0]  hit_slot;
+
+  always_comb begin
+    hit_mask = 32'd0;
+    hit_slot = 3'd0;
+    for (int e = 0; e < 64; e++) begin
+      if (port_select[e]) begin
+        hit_mask = hit_mask | entry_mask[e];
+        hit_slot = hit_slot | entry_slot[e];
+      end
+    end
+  end
+
+  assign select_current = |(port_select & outstanding & below_head);
+  assign select_previous = |(port_select & outstanding & ~below_head);
+  assign wrap_current = port_tag[7:6] == head_wrap;
+  assign wrap_previous = port_tag[7:6] == (head_wrap - 2'd1);
+  assign hit = port_valid & ((select_current & wrap_current) | (select_previous & wrap_previous));
+
+  assign bc_valid = hit;
+  assign bc_entry = port_tag[5:0];
+  assign bc_slot = hit_slot;
+  assign bc_mask = hit_mask;
+
+  // allocation and retirement
+  assign retire = returned[tail];
+  assign head_next = head + {5'd0, al_valid};
+  assign tail_next = tail + {5'd0, retire};
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      head <= 6'd0;
+      head_wrap <= 2'd0;
+      tail <= 6'd0;
+      al_ready <= 1'b0;
+      outstanding <= 64'd0;
+      returned <= 64'd0;
+      below_head <= 64'd0;
+    end else begin
+      head <= head_next;
+      if (al_valid && head == 6'd63) begin
+        head_wrap <= head_wrap + 2'd1;
+      end
+      tail <= tail_next;
+      al_ready <= (head_next + 6'd1) != tail_next;
+      for (int e = 0; e < 64; e++) begin
+        below_head[e] <= 6'(e) < head_next;
+        if (close_valid && close_entry == 6'(e)) begin
+          outstanding[e] <= 1'b1;
+        end else if (hit && port_select[e]) begin
+          outstanding[e] <= 1'b0;
+        end
+        if (hit && port_select[e]) begin
+          returned[e] <= 1'b1;
+        end else if (retire && tail == 6'(e)) begin
+          returned[e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // broadcast seen by the due tables
+  // The slot is registered decoded, because the scheduler's pick in the next
+  // cycle starts from it.
+  logic [7:0]  seen_slot;
+  logic [31:0] seen_mask;
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      seen_slot <= 8'd0;
+      ev_drop <= 1'b0;
+    end else begin
+      seen_slot <= hit ? (8'd1 << hit_slot) : 8'd0;
+      ev_drop <= port_valid & ~hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    seen_mask <= hit_mask;
   end
 
   // wave slots
@@ -195,10 +329,10 @@ module tbl_trk (
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < 8; i++) begin
-      for (int j = i + 1; j < 8; j++) begin
-        if (arm[i]) begin
+      for (int j = 0; j < 8; j++) begin
+        if (i < j && arm[i]) begin
           older[i][j] <= 1'b0;
-        end else if (arm[j]) begin
+        end else if (i < j && arm[j]) begin
           older[i][j] <= 1'b1;
         end
       end
@@ -206,10 +340,15 @@ module tbl_trk (
   end
 
   // due counts and ready lanes
-  // A lane's count is held as due_any (one or two left) and due_two (two
-  // left). The broadcast registered at edge 1 is applied here, and the lanes
-  // that it completes are passed straight to the scheduler in the same cycle.
+  // A lane's count is held one-hot as due_one and due_two. The broadcast
+  // registered at edge 1 is applied at edge 2, and the lanes that it
+  // completes are passed straight to the scheduler in that cycle.
+  logic [31:0] after_one [8];
+  logic [31:0] after_two [8];
   logic [31:0] ready_now [8];
+  logic [7:0]  taken;
+  logic [7:0]  slot_due;
+  logic [7:0]  ready_any;
   logic [7:0]  has_ready;
   logic [7:0]  still_due;
   logic [7:0]  eligible;
@@ -217,25 +356,23 @@ module tbl_trk (
   for (genvar s = 0; s < 8; s++) begin : g_slot_lanes
     logic        lanes_clk;
     logic        lanes_en;
-    logic        taken;
-    logic        seen;
     logic [31:0] seen_lanes;
-    logic [31:0] due_any;
+    logic [31:0] due_one;
     logic [31:0] due_two;
     logic [31:0] ready;
 
-    assign taken = ln_valid & (ln_slot == 3'(s));
-    assign seen = seen_valid & (seen_slot == 3'(s));
-    assign seen_lanes = seen ? seen_mask : 32'd0;
+    assign taken[s] = ln_valid & (ln_slot == 3'(s)) & (|ln_mask);
+    assign seen_lanes = seen_slot[s] ? seen_mask : 32'd0;
 
-    assign ready_now[s] = ready | (seen_lanes & due_any & ~due_two);
-    assign has_ready[s] = |ready_now[s];
-    assign still_due[s] = |(due_two | (due_any & ~seen_lanes));
-    assign eligible[s] = slot_busy[s] & ~slot_closing[s] & (has_ready[s] | (slot_ended[s] & ~still_due[s]));
+    // counts after the broadcast seen in this cycle
+    assign after_one[s] = (due_one & ~seen_lanes) | (due_two & seen_lanes);
+    assign after_two[s] = due_two & ~seen_lanes;
+
+    assign ready_now[s] = ready | (seen_lanes & due_one);
 
     // taking the ready lanes needs no enable of its own, since they are
     // either held (ready) or arrive with a broadcast (seen)
-    assign lanes_en = core_rst | arm[s] | taken | seen | (|ready);
+    assign lanes_en = core_rst | arm[s] | taken[s] | seen_slot[s] | ready_any[s];
 
     tbl_icg u_lanes_gate (
       .clk     (clk),
@@ -246,21 +383,60 @@ module tbl_trk (
 
     always_ff @(posedge lanes_clk) begin
       if (core_rst || arm[s]) begin
-        due_any <= 32'd0;
+        due_one <= 32'd0;
         due_two <= 32'd0;
         ready <= 32'd0;
       end else begin
         for (int l = 0; l < 32; l++) begin
-          if (taken && ln_mask[l]) begin
-            due_any[l] <= 1'b1;
+          if (taken[s] && ln_mask[l]) begin
+            due_one[l] <= ~ln_straddle[l];
             due_two[l] <= ln_straddle[l];
-          end else if (seen_lanes[l]) begin
-            due_any[l] <= due_two[l];
-            due_two[l] <= 1'b0;
+          end else begin
+            due_one[l] <= after_one[s][l];
+            due_two[l] <= after_two[s][l];
           end
         end
         ready <= take[s] ? 32'd0 : ready_now[s];
       end
+    end
+  end
+
+  // eligibility flags
+  // The scheduler's pick must not wait for 32-lane reductions in its own
+  // cycle. Each is registered one edge early instead: whether a slot has
+  // lanes due or ready, and for the broadcast being registered, whether it
+  // completes any lane and whether its slot then still has lanes due. A lane
+  // taken in the cycle of a broadcast can never be in that broadcast's mask.
+  logic [31:0] hit_after_one;
+  logic [31:0] hit_after_two;
+  logic        hit_completes;
+  logic        hit_leaves_due;
+
+  assign hit_after_one = after_one[hit_slot];
+  assign hit_after_two = after_two[hit_slot];
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      slot_due <= 8'd0;
+      ready_any <= 8'd0;
+    end else begin
+      for (int s = 0; s < 8; s++) begin
+        slot_due[s] <= ~arm[s] & ((|after_one[s]) | (|after_two[s]) | taken[s]);
+        ready_any[s] <= ~arm[s] & ~take[s] & has_ready[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    hit_completes <= |(hit_mask & hit_after_one);
+    hit_leaves_due <= (|hit_after_two) | (|(hit_after_one & ~hit_mask)) | taken[hit_slot];
+  end
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      has_ready[s] = ready_any[s] | (seen_slot[s] & hit_completes);
+      still_due[s] = seen_slot[s] ? hit_leaves_due : slot_due[s];
+      eligible[s] = slot_busy[s] & ~slot_closing[s] & (has_ready[s] | (slot_ended[s] & ~still_due[s]));
     end
   end
 
