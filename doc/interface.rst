@@ -355,10 +355,12 @@ and two lanes in one sector share one request only when no other sector was
 allocated between them. Lanes are never reordered to save requests.
 
 An entry's request is sent once its lane list is final, that is, when the wave
-allocates its next entry or its last lane has been taken. At most 63 entries
-are outstanding, because an entry is not allocated again while the entry after
-it is still in use. A lane may hold a parked half at an entry whose own sector
-has returned while the next one has not.
+allocates its next entry or its last lane has been taken. An entry is in use
+from its allocation until it retires. At most 63 entries are in use, because an
+entry is not allocated again while the entry after it is in use. This keeps an
+entry and the park slot that it indexes within one wave, since a lane can hold
+a parked half at an entry whose own sector has returned while the next one has
+not.
 
 Address issue takes 32 / LANES_PER_CYCLE cycles a wave when each cycle's lanes
 need at most one new entry. A cycle whose lanes need more new entries takes one
@@ -385,7 +387,8 @@ Tag lookup
 
 A return is used when its entry's request has been presented on
 ``l1_req_data``, the entry has not yet returned, and the return's wrap equals
-the entry's current wrap. Any other return (a duplicate, a stale wrap, a tag
+the entry's current wrap. The lookup marks the entry returned at once, so a
+duplicate in the next cycle is dropped. Any other return (a duplicate, a stale wrap, a tag
 that was never sent) is dropped. It changes nothing but the ``DROPPED`` counter
 and the credit count.
 
@@ -429,8 +432,14 @@ Let a return be sampled at edge *t* with no other return, group or wave in the
 block. Component 0 of the lanes that it completes is at the writeback pins at
 edge *t* + 5, and component *c* - 1 at edge *t* + 4 + *c*, which is at most
 *t* + 8. The shader scheduler relies on every such component being at the
-pins by edge *t* + 11. In a sustained stream of aligned 16-byte elements the
-same bound holds.
+pins by edge *t* + 11 without contention.
+
+Under contention a return waits for the groups ahead of it. In a sustained
+stream of aligned 16-byte elements with four components, one wave every 16
+cycles leaves no spare beat, and a wave's first lanes can wait for the
+previous wave's final group. The last component of a return is then at the
+pins by edge *t* + 14. Where the groups fall against the wave boundary depends
+on the phase of the stream, so the bound is reached only in some phases.
 
 Throughput
 ^^^^^^^^^^
