@@ -163,6 +163,13 @@ module tbl_trk (
     close_entry <= cl_entry;
   end
 
+  // the pass of each entry relative to the head, for the lookup
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < 64; e++) begin
+      below_head[e] <= 6'(e) < head_next;
+    end
+  end
+
   // tag lookup
   // At most 63 entries are in use, so an outstanding entry below the head
   // was allocated in the current pass and one at or above it in the previous
@@ -212,7 +219,6 @@ module tbl_trk (
       al_ready <= 1'b0;
       outstanding <= 64'd0;
       returned <= 64'd0;
-      below_head <= 64'd0;
     end else begin
       head <= head_next;
       if (al_valid && head == 6'd63) begin
@@ -221,7 +227,6 @@ module tbl_trk (
       tail <= tail_next;
       al_ready <= (head_next + 6'd1) != tail_next;
       for (int e = 0; e < 64; e++) begin
-        below_head[e] <= 6'(e) < head_next;
         if (close_valid && close_entry == 6'(e)) begin
           outstanding[e] <= 1'b1;
         end else if (hit && port_select[e]) begin
@@ -541,7 +546,9 @@ module tbl_trk (
     beat_slot[1] <= beat_slot[0];
   end
 
-  // the slot is freed at the edge that puts its last beat on the pins
+  // A slot is freed at the edge that puts its last beat on the pins, so a new
+  // header is accepted only after that beat. The destination can therefore
+  // be read from the slot at the pins.
   assign finish_valid = beat_last[1];
   assign finish_slot = beat_slot[1];
 
