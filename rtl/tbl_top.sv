@@ -62,8 +62,8 @@ module tbl_top #(
   assign core_rst = ~rst_sync_q;
 
   // partition resets
-  // Each partition has its own register so that it can be placed at that
-  // partition. The keep attribute stops synthesis from merging the copies.
+  // one register per partition so that each can sit at its partition, and
+  // the keep attribute stops synthesis from merging them
   logic [7:0] part_rst_n;
 
   for (genvar p = 0; p < 8; p++) begin : g_part_rst

@@ -54,8 +54,8 @@ module tbl_trk (
 );
 
   // return port register
-  // The entry field is also registered decoded, so that the lookup starts
-  // from one-hot selects.
+  // the entry field is also kept decoded, so that the lookup starts from
+  // one-hot selects
   logic         port_valid;
   logic [7:0]   port_tag;
   logic [63:0]  port_select;
@@ -79,8 +79,8 @@ module tbl_trk (
   assign ev_return = port_valid;
 
   // credits
-  // The startup count runs from the first edge out of reset (r + 2). The eight
-  // initial credits are added at r + 15, so the first pulse is at r + 16.
+  // the start count runs from the first edge out of reset (r + 2), and the
+  // initial eight are added at r + 15 so that the first pulse is at r + 16
   localparam logic [3:0] START_GRANT = 4'd13;
   localparam logic [3:0] START_DONE = 4'd14;
 
@@ -107,9 +107,8 @@ module tbl_trk (
   end
 
   // tracker ring
-  // Entries are allocated at the head and retired at the tail. Free and open
-  // entries are told apart by the pointers, so each entry keeps only its
-  // outstanding and returned flags.
+  // free and open entries are told apart by the head and tail, so an entry
+  // keeps only its outstanding and returned flags
   logic [5:0]  head;
   logic [1:0]  head_wrap;
   logic [5:0]  tail;
@@ -146,8 +145,8 @@ module tbl_trk (
     assign entry_slot[e] = slot;
   end
 
-  // A request is on l1_req_data from the close edge on, so a return sampled
-  // at that edge cannot answer it. The entry is outstanding one edge later.
+  // the request is on l1_req_data from the close edge, and a return sampled
+  // at that edge cannot answer it, so the entry is outstanding one edge later
   logic       close_valid;
   logic [5:0] close_entry;
 
@@ -163,7 +162,7 @@ module tbl_trk (
     close_entry <= cl_entry;
   end
 
-  // the pass of each entry relative to the head, for the lookup
+  // pass of each entry against the head
   always_ff @(posedge clk) begin
     for (int e = 0; e < 64; e++) begin
       below_head[e] <= 6'(e) < head_next;
@@ -171,11 +170,11 @@ module tbl_trk (
   end
 
   // tag lookup
-  // At most 63 entries are in use, so an outstanding entry below the head
-  // was allocated in the current pass and one at or above it in the previous
-  // pass. The wrap is checked that way instead of being stored per entry,
-  // and both cases are read out beside the mask so that the tag's wrap
-  // compare is the last step. The partitions qualify bc_mask with bc_valid.
+  // with at most 63 entries in use, an outstanding entry below the head is of
+  // the current pass and one at or above it of the previous pass, so no wrap
+  // is stored per entry and the tag's wrap compare comes last
+  // bc_mask is not qualified here, because the partitions qualify it with
+  // bc_valid
   logic        select_current;
   logic        select_previous;
   logic        wrap_current;
@@ -242,8 +241,7 @@ module tbl_trk (
   end
 
   // broadcast seen by the due tables
-  // The slot is registered decoded, because the scheduler's pick in the next
-  // cycle starts from it.
+  // the slot is kept decoded, because the scheduler's pick starts from it
   logic [7:0]  seen_slot;
   logic [31:0] seen_mask;
 
@@ -269,7 +267,7 @@ module tbl_trk (
   logic [15:0] slot_dest [8];
   logic [7:0]  arm;
   logic [7:0]  take;
-  logic        take_final;
+  logic        pick_final;
   logic        finish_valid;
   logic [2:0]  finish_slot;
 
@@ -299,7 +297,7 @@ module tbl_trk (
           if (we_valid && we_slot == 3'(s)) begin
             slot_ended[s] <= 1'b1;
           end
-          if (take[s] && take_final) begin
+          if (take[s] && pick_final) begin
             slot_closing[s] <= 1'b1;
           end
         end
@@ -345,9 +343,8 @@ module tbl_trk (
   end
 
   // due counts and ready lanes
-  // A lane's count is held one-hot as due_one and due_two. The broadcast
-  // registered at edge 1 is applied at edge 2, and the lanes that it
-  // completes are passed straight to the scheduler in that cycle.
+  // a lane's count is one-hot in due_one and due_two, and the lanes that the
+  // seen broadcast completes go straight to the scheduler in the same cycle
   logic [31:0] after_one [8];
   logic [31:0] after_two [8];
   logic [31:0] ready_now [8];
@@ -375,8 +372,8 @@ module tbl_trk (
 
     assign ready_now[s] = ready | (seen_lanes & due_one);
 
-    // taking the ready lanes needs no enable of its own, since they are
-    // either held (ready) or arrive with a broadcast (seen)
+    // taking ready lanes needs no enable term, since they are either held or
+    // come with the seen broadcast
     assign lanes_en = core_rst | arm[s] | taken[s] | seen_slot[s] | ready_any[s];
 
     tbl_icg u_lanes_gate (
@@ -407,11 +404,11 @@ module tbl_trk (
   end
 
   // eligibility flags
-  // The scheduler's pick must not wait for 32-lane reductions in its own
-  // cycle. Each is registered one edge early instead: whether a slot has
-  // lanes due or ready, and for the broadcast being registered, whether it
-  // completes any lane and whether its slot then still has lanes due. A lane
-  // taken in the cycle of a broadcast can never be in that broadcast's mask.
+  // the 32-lane reductions are registered one edge early, to keep them out of
+  // the pick's cycle: lanes due and ready per slot, and whether the broadcast
+  // being registered completes a lane and leaves its slot with lanes due
+  // a lane taken in the cycle of a broadcast is never in that broadcast's
+  // mask, so ln_* only adds to the lanes still due
   logic [31:0] hit_after_one;
   logic [31:0] hit_after_two;
   logic        hit_completes;
@@ -446,15 +443,14 @@ module tbl_trk (
   end
 
   // scheduler
-  // A new group starts when none is in progress or in the cycle of its last
-  // beat. The oldest eligible slot wins.
+  // a group starts on the oldest eligible slot when none is in progress or
+  // in the cycle of its last beat
   logic [7:0]  pick;
   logic        group_busy;
   logic        group_start;
   logic [2:0]  pick_slot;
   logic [31:0] pick_mask;
   logic [1:0]  pick_count;
-  logic        pick_final;
   logic [1:0]  group_count;
   logic        group_final;
 
@@ -494,8 +490,6 @@ module tbl_trk (
     end
   end
 
-  assign take_final = pick_final;
-
   always_ff @(posedge clk) begin
     if (core_rst) begin
       ws_valid <= 1'b0;
@@ -519,7 +513,6 @@ module tbl_trk (
   end
 
   // writeback control pipeline
-  // Three edges after ws_* so that the control meets the partitions' wb_data.
   logic       beat_valid [2];
   logic       beat_last [2];
   logic [1:0] beat_comp [2];
@@ -546,15 +539,15 @@ module tbl_trk (
     beat_slot[1] <= beat_slot[0];
   end
 
-  // A slot is freed at the edge that puts its last beat on the pins, so a new
-  // header is accepted only after that beat. The destination can therefore
-  // be read from the slot at the pins.
+  // the slot is freed at the edge that puts its last beat on the pins, so a
+  // new header is accepted only after that beat and the destination can be
+  // read from the slot at the pins
   assign finish_valid = beat_last[1];
   assign finish_slot = beat_slot[1];
 
   // writeback pins
-  // North and south have their own registers. The keep attribute stops
-  // synthesis from merging the two copies.
+  // north and south have their own registers, and the keep attribute stops
+  // synthesis from merging them
   (* keep *)
   always_ff @(posedge clk) begin
     if (core_rst) begin
