@@ -492,6 +492,8 @@ module tbl_tb;
   int          lane_due [64][32];
   int          lane_done [64][32];
   logic [3:0]  lane_written [64][32];
+  int          lane_half_edge [64][32];
+  bit          lane_low_first [64][32];
 
   // tracker entries as the bench allocates them, by allocation number modulo 1024; commands run up
   // to eight waves ahead of the tracker, so one ring of 256 tags is not enough
@@ -829,6 +831,17 @@ module tbl_tb;
 
   // returns
 
+  // straddled lanes by the cycles between their halves: 1, 2, 3 and more, low half first or not
+  int          half_gaps [2][4];
+
+  task automatic count_half_gap(int gap, bit low_first);
+    int k;
+    k = (gap >= 4) ? 3 : gap - 1;
+    if (k >= 0) begin
+      half_gaps[low_first][k]++;
+    end
+  endtask
+
   task automatic complete_entry(int tag, int sample_edge);
     int slot;
     slot = entry_wave[tag];
@@ -840,8 +853,15 @@ module tbl_tb;
     for (int lane = 0; lane < lanes; lane++) begin
       if (entry_lanes[tag][lane] && wave_live[slot]) begin
         lane_due[slot][lane]--;
+        if (lane_due[slot][lane] == 1) begin
+          lane_half_edge[slot][lane] = sample_edge;
+          lane_low_first[slot][lane] = entry_g[tag] == lane_low[slot][lane];
+        end
         if (lane_due[slot][lane] == 0) begin
           lane_done[slot][lane] = sample_edge;
+          if (entry_high_half[tag] || entry_low_half[tag]) begin
+            count_half_gap(sample_edge - lane_half_edge[slot][lane], lane_low_first[slot][lane]);
+          end
         end
       end
     end
@@ -938,6 +958,28 @@ module tbl_tb;
     endcase
   endfunction
 
+  // pair mode: the two halves of a straddled lane return l1_pair_gap cycles apart, pairs never overlap
+  int          l1_pair_gap = 1;
+  bit          l1_pair_low_first = 1;
+  int          l1_pair_next = 0;
+
+  task automatic schedule_pair(int high_g, int accept_edge);
+    int first;
+    first = accept_edge + l1_latency;
+    if (first < l1_pair_next) begin
+      first = l1_pair_next;
+    end
+    for (int i = 0; i < pending_g.size(); i++) begin
+      if (pending_g[i] == high_g - 1) begin
+        pending_due[i] = l1_pair_low_first ? first : first + l1_pair_gap;
+      end
+      if (pending_g[i] == high_g) begin
+        pending_due[i] = l1_pair_low_first ? first + l1_pair_gap : first;
+      end
+    end
+    l1_pair_next = first + l1_pair_gap + 1;
+  endtask
+
   task automatic sample_request();
     int tag;
     int g;
@@ -991,6 +1033,9 @@ module tbl_tb;
     entry_accept_edge[tag] = edge_count + 1;
     pending_g.push_back(g);
     pending_due.push_back(return_due(tag, edge_count + 1));
+    if (l1_mode == 4 && entry_high_half[tag] && !entry_low_half[tag]) begin
+      schedule_pair(g, edge_count + 1);
+    end
   endtask
 
   task automatic sample_credit();
@@ -2061,22 +2106,17 @@ module tbl_tb;
     straddle_waves(6);
     drain("high halves fast");
     note("high halves at 6 cycles, low halves at 140");
-    l1_low_latency = 30;
-    l1_high_latency = 31;
-    straddle_waves(4);
-    drain("halves back to back, low first");
-    l1_low_latency = 31;
-    l1_high_latency = 29;
-    straddle_waves(4);
-    drain("halves back to back, high first");
-    l1_low_latency = 30;
-    l1_high_latency = 32;
-    straddle_waves(2);
-    drain("halves two cycles apart");
-    l1_low_latency = 33;
-    l1_high_latency = 30;
-    straddle_waves(2);
-    drain("halves three cycles apart");
+    l1_mode = 4;
+    l1_latency = 20;
+    for (int gap = 1; gap <= 3; gap++) begin
+      for (int first = 0; first < 2; first++) begin
+        l1_pair_gap = gap;
+        l1_pair_low_first = first[0];
+        l1_pair_next = 0;
+        straddle_waves(gap == 1 ? 3 : 1);
+        drain($sformatf("halves %0d cycles apart", gap));
+      end
+    end
     note("halves in consecutive cycles in both orders, and two and three cycles apart");
     l1_mode = 1;
     l1_latency_min = 1;
@@ -2085,6 +2125,17 @@ module tbl_tb;
     straddle_waves(4);
     drain("random order");
     check_counters("end of straddle");
+    for (int first = 0; first < 2; first++) begin
+      note($sformatf("%s half first: %0d lanes with halves 1 cycle apart, %0d 2 apart, %0d 3 apart, %0d further",
+                     first ? "low" : "high", half_gaps[first][0], half_gaps[first][1], half_gaps[first][2],
+                     half_gaps[first][3]));
+      for (int k = 0; k < 3; k++) begin
+        if (half_gaps[first][k] == 0) begin
+          fail($sformatf("no straddled lane had its halves %0d cycles apart with the %s half first", k + 1,
+                         first ? "low" : "high"));
+        end
+      end
+    end
   endtask
 
   task automatic test_stress();
@@ -2448,6 +2499,7 @@ module tbl_tb;
       wave_racing[s] = 0;
       wave_number[s] = 0;
     end
+    half_gaps = '{default: '{default: 0}};
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
     end
