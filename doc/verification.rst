@@ -39,7 +39,8 @@ across each other.
      - Checks every request against the expected one, holds
        ``l1_req_ready`` at a set percentage or low for long periods, and
        returns sectors after a fixed round trip, a random latency, a latency
-       per half of a straddled element, or when the run releases them. It
+       per half of a straddled element, as pairs of halves a set number of
+       cycles apart, or when the run releases them. It
        sends only against a credit, counts credits from edge *r* + 16 and can
        add duplicate and stale-wrap returns with corrupted data.
    * - sector memory
@@ -166,9 +167,9 @@ returns, dropped returns and APB transfers checked.
    * - ``straddle``
      - Waves in which every lane straddles (stride 64, 16-byte elements at
        byte 24), so that one wave fills the ring. Low halves at 6 cycles and
-       high halves at 140, the reverse, halves in consecutive cycles in both
-       orders, two and three cycles apart, and random order, across many ring
-       wraps.
+       high halves at 140, the reverse, the two halves of each lane 1, 2 and
+       3 cycles apart in both orders, and random order, across many ring
+       wraps. The run fails unless every one of those six spacings occurred.
      -
      - O2
    * - ``stress``
