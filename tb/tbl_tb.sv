@@ -171,7 +171,6 @@ module tbl_tb;
   // formats
 
   function automatic bit format_valid(logic [6:0] value);
-    /*verilator no_inline_task*/
     logic [3:0] layout;
     logic [2:0] number;
     layout = value[3:0];
@@ -189,7 +188,6 @@ module tbl_tb;
   endfunction
 
   function automatic int element_size(logic [3:0] layout);
-    /*verilator no_inline_task*/
     case (layout)
       0: return 1;
       1: return 2;
@@ -209,7 +207,6 @@ module tbl_tb;
 
   function automatic void component_field(logic [3:0] layout, int comp, output bit present,
                                           output int lsb, output int width);
-    /*verilator no_inline_task*/
     int count;
     count = 0;
     lsb = 0;
@@ -247,7 +244,6 @@ module tbl_tb;
 
   // binary32 of negative ? -num/den : num/den for 0 < num <= den, to nearest even
   function automatic logic [31:0] ratio_to_f32(logic negative, logic [31:0] num, logic [31:0] den);
-    /*verilator no_inline_task*/
     logic [127:0] wide_num;
     logic [127:0] wide_den;
     logic [127:0] quotient;
@@ -277,7 +273,6 @@ module tbl_tb;
   // a float with a 5-bit exponent of bias 15, exactly to binary32
   function automatic logic [31:0] small_float(logic sign, logic [4:0] exponent, logic [9:0] mantissa,
                                               int mantissa_bits);
-    /*verilator no_inline_task*/
     logic [22:0] fraction;
     int top;
     fraction = 23'(mantissa) << (23 - mantissa_bits);
@@ -301,7 +296,6 @@ module tbl_tb;
   endfunction
 
   function automatic logic [31:0] convert(logic [6:0] fmt, logic [127:0] element, int comp);
-    /*verilator no_inline_task*/
     logic [3:0] layout;
     logic [2:0] number;
     bit present;
@@ -359,7 +353,6 @@ module tbl_tb;
   // sector memory
 
   function automatic logic [31:0] edge_word(logic [3:0] k);
-    /*verilator no_inline_task*/
     case (k)
       0: return 32'h0000_0000;
       1: return 32'hFFFF_FFFF;
@@ -381,7 +374,6 @@ module tbl_tb;
   endfunction
 
   function automatic logic [31:0] mem_word(logic [42:0] word_address);
-    /*verilator no_inline_task*/
     logic [63:0] h;
     h = {21'b0, word_address};
     h = h * 64'h9E37_79B9_7F4A_7C15 + 64'h632B_E59B_D9B4_E019;
@@ -395,7 +387,6 @@ module tbl_tb;
   endfunction
 
   function automatic logic [255:0] sector_data(logic [39:0] sector);
-    /*verilator no_inline_task*/
     logic [255:0] data;
     for (int i = 0; i < 8; i++) begin
       data[32 * i +: 32] = mem_word({sector, 3'(i)});
@@ -404,7 +395,6 @@ module tbl_tb;
   endfunction
 
   function automatic logic [127:0] element_at(logic [44:0] address, int size);
-    /*verilator no_inline_task*/
     logic [127:0] element;
     logic [44:0] byte_address;
     logic [31:0] word;
@@ -421,7 +411,6 @@ module tbl_tb;
 
   function automatic logic [44:0] lane_address(logic [44:0] base, logic [31:0] index, logic [15:0] stride,
                                                logic [11:0] offset);
-    /*verilator no_inline_task*/
     logic [63:0] sum;
     sum = {19'b0, base} + ({32'b0, index} * {48'b0, stride}) + {52'b0, offset};
     return sum[44:0];
@@ -431,7 +420,6 @@ module tbl_tb;
   function automatic void coalesce_lane(inout coal_state_t state, input logic [44:0] address, input int size,
                                         output int low_g, output bit straddle, output int new_count,
                                         output logic [39:0] first_sector, output logic [39:0] second_sector);
-    /*verilator no_inline_task*/
     logic [39:0] sector;
     sector = address[44:5];
     new_count = 0;
@@ -642,7 +630,6 @@ module tbl_tb;
   // command beats
 
   function automatic logic [127:0] header_beat(command_t c);
-    /*verilator no_inline_task*/
     return {1'b0, c.dest, c.count_m1, c.fmt_index, c.exec_mask, c.offset, c.stride, c.base};
   endfunction
 
