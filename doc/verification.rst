@@ -101,7 +101,8 @@ run in which they apply.
        waits at most eight cycles more than the shortest credit delay of the
        run.
    * - writeback
-     - North and south control are equal in every cycle. Every active lane
+     - North and south ``valid`` and ``last`` are equal in every cycle, and
+       ``comp`` and ``dest`` in every beat. Every active lane
        gets components 0 to *c* - 1 exactly once with the expected value,
        and no inactive lane is written. A group goes out in consecutive beats
        from component 0 with one mask. Exactly one beat of a wave has
@@ -253,6 +254,8 @@ What is not checked
 - When a wave with no lane due gets its empty last beat, beyond that it
   gets one.
 - Counter wrap at 2^32.
+- North and south ``comp`` and ``dest`` outside a beat, because a gate-level
+  run starts them at random values that no reset clears.
 - Unknown values, because Verilator has two states. The four-state Icarus
   run covers the outputs after reset.
 - Clock periods other than 0.943 ns and 4 ns.

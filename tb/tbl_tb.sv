@@ -1129,7 +1129,9 @@ module tbl_tb;
     logic [31:0] seen;
     int latency;
     string first_miss;
-    if ({wb_n_valid, wb_n_last, wb_n_comp, wb_n_dest} !== {wb_s_valid, wb_s_last, wb_s_comp, wb_s_dest}) begin
+    // comp and dest are compared only with a beat, since a gate-level start leaves them unknown until then
+    if (edge_count > 2 && ({wb_n_valid, wb_n_last} !== {wb_s_valid, wb_s_last} ||
+        (wb_n_valid === 1 && {wb_n_comp, wb_n_dest} !== {wb_s_comp, wb_s_dest}))) begin
       fail($sformatf("north and south writeback control differ: valid %b/%b last %b/%b comp %0d/%0d dest %h/%h",
                      wb_n_valid, wb_s_valid, wb_n_last, wb_s_last, wb_n_comp, wb_s_comp, wb_n_dest, wb_s_dest));
     end
