@@ -553,6 +553,7 @@ module tbl_tb;
   bit          exact_latency = 0;
   int          latency_max = 0;
   string       latency_worst = "";
+  int          latency_late = 0;
   int          last_beat_edges [$];
   int          header_edges [$];
 
@@ -1232,6 +1233,9 @@ module tbl_tb;
       end
       if (comp == count - 1 && lane_done[slot][lane] != NEVER) begin
         latency = edge_count - lane_done[slot][lane];
+        if (latency > 11) begin
+          latency_late++;
+        end
         if (latency > latency_max) begin
           latency_max = latency;
           latency_worst = $sformatf("wave %0d lane %0d, return sampled at edge %0d, component %0d at edge %0d",
@@ -1955,7 +1959,8 @@ module tbl_tb;
     note($sformatf("%0d waves of RGBA32 at stride 16, L1 round trip 48: last beats %0d to %0d over waves 10 to %0d",
                    waves, first, last, waves - 1));
     note($sformatf("headers accepted from edge %0d to %0d", header_edges[0], header_edges[waves - 1]));
-    note($sformatf("longest return to last component: %s", latency_worst));
+    note($sformatf("longest return to last component: %s; %0d lanes later than t + 11", latency_worst,
+                   latency_late));
     $display("FIGURE wave_cycles %0d", cycles);
     $display("FIGURE stream_latency %0d", latency_max);
     if (cycles > 16) begin
