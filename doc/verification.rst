@@ -36,13 +36,13 @@ across each other.
        beat is accepted, and appends the expected requests with their tags.
        Entries are numbered from 0 with wrap 0 after every core reset.
    * - L1 model
-     - Checks every request against the expected one, holds
-       ``l1_req_ready`` at a set percentage or low for long periods, and
-       returns sectors after a fixed round trip, a random latency, a latency
-       per half of a straddled element, as pairs of halves a set number of
-       cycles apart, or when the run releases them. It
-       sends only against a credit, counts credits from edge *r* + 16 and can
-       add duplicate and stale-wrap returns with corrupted data.
+     - Checks every request against the expected one, drives
+       ``l1_req_ready`` high with a set probability or low for long periods,
+       and returns sectors after a fixed round trip, a random latency, a
+       latency per half of a straddled element, as pairs of halves a set
+       number of cycles apart, or when the run releases them. It sends only
+       against a credit, counts credits from edge *r* + 16 and can add
+       duplicate and stale-wrap returns with corrupted data.
    * - sector memory
      - Gives every 32-bit word a value from a hash of its word address. About
        one word in three is taken from a table of edge values (zeros, ones,
