@@ -1966,8 +1966,9 @@ module tbl_tb;
     if (cycles > 16) begin
       fail($sformatf("steady state takes %0d cycles a wave, more than 16", cycles));
     end
-    if (latency_max > 11) begin
-      fail($sformatf("a return completed its last component %0d edges after it was sampled, more than 11",
+    // the contended bound of the specification's latency section, 11 holds only without contention
+    if (latency_max > 14) begin
+      fail($sformatf("a return completed its last component %0d edges after it was sampled, more than 14",
                      latency_max));
     end
     check_counters("end of workload");
