@@ -27,7 +27,8 @@ Ordinary operation
      - The return is sampled once and the tag lookup and spine take one
        cycle. The first component leaves at edge 5 and the last at edge 8,
        which leaves three edges for a wave boundary.
-     - ``workload`` (``stream_latency``), ``latency`` (``sector_latency``)
+     - ``latency`` (``sector_latency``, exactly *t* + 5 + *c*), ``workload``
+       (``stream_latency``, see R4)
    * - O2
      - serious
      - Every lane straddles (stride 64, 16-byte elements at byte 24). Entry 0
@@ -199,3 +200,30 @@ Second review
        less the block's insertion, so that this arrival equals the partners'.
        The interface specification states it as a condition of use.
      - sign-off port budgets and register skew at the ports, insertion report
+
+Protocol model
+--------------
+
+The protocol models found one more fault in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R4
+     - minor
+     - A sustained stream of RGBA32 waves at one wave every 16 cycles leaves no
+       spare beat. A wave's first lanes can wait for the previous wave's final
+       group, so a return's last component reaches the pins at up to *t* + 14,
+       not *t* + 11 as the plan claimed for the stream. No group order can
+       help, since a beat writes one wave. The uncontended bound of the
+       requirements is met at *t* + 8.
+     - The specification keeps *t* + 11 for an uncontended return and states
+       *t* + 14 under contention.
+     - pipeline model with a second lane (must fail *t* + 11), ``workload``
+       (``stream_latency`` at most 14), ``latency`` (exactly *t* + 5 + *c*)
