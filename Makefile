@@ -1,8 +1,11 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 8
-DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
-VIEWS_FROM ?= 3_place
+
+# the platform bars every *xp* cell; the hold delay cells (HB*xp67) are freed here, because without them
+# hold repair on the shift paths ran out of buffers
+DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
+VIEWS_FROM ?= 4_cts
 
 ORFS_ARGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' OR_SEED=7
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -66,10 +69,12 @@ $(foreach s,$(STAGES),$(eval $(call stage_rules,tbl_top,$(s),$(if $(filter synth
 # one session a corner, so that the fast view gets the fast clock-to-output
 PART_VIEWS = build/views/tbl_part.lef build/views/tbl_part_slow.lib build/views/tbl_part_fast.lib
 
-build/stamps/tbl_part/views.inputs: FORCE build/stamps/tbl_part/$(if $(filter 3_place,$(VIEWS_FROM)),place,final).done
+views_stage = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 5_1_grt,grt,$(patsubst 6_final,final,$(VIEWS_FROM)))))
+
+build/stamps/tbl_part/views.inputs: FORCE build/stamps/tbl_part/$(views_stage).done
 	@mkdir -p $(@D)
-	@$(PYTHON) scripts/stage_hash.py tbl_part views build/stamps/tbl_part/$(if $(filter 3_place,$(VIEWS_FROM)),place,final).output \
-	  $(VIEWS_FROM) flow/scripts/write_views.tcl > $@.new
+	@$(PYTHON) scripts/stage_hash.py tbl_part views build/stamps/tbl_part/$(views_stage).output \
+	  $(VIEWS_FROM) "$$(sha256sum < flow/scripts/write_views.tcl)" "$$(sha256sum < constraints/tbl_part.func.sdc)" > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 build/stamps/tbl_part/views.done: build/stamps/tbl_part/views.inputs flow/scripts/write_views.tcl

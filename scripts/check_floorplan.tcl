@@ -170,6 +170,90 @@ if {$level eq "tbl_part"} {
   }
 }
 
+if {$level eq "tbl_top"} {
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    switch -regexp -- $name {
+      {^wb_n_} { expect_side $bterm north }
+      {^wb_s_} { expect_side $bterm south }
+      {^(ret_|l1_)} { expect_side $bterm east }
+      default { expect_side $bterm west }
+    }
+  }
+  lassign [pin_side [$block findBTerm clk]] side x y
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  if {abs($y - $middle) > [ord::microns_to_dbu 2.0]} {
+    fault [format "clk at y %.2f, planned at the middle of the west edge (%.2f)" [microns $y] [microns $middle]]
+  }
+
+  # partitions and channels
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^u_part([0-7])$} [$inst getName] -> index]} {
+      dict set parts $index $inst
+    }
+  }
+  if {[dict size $parts] != 8} {
+    fault "[dict size $parts] partitions placed, planned 8"
+  }
+  set channels {}
+  foreach row {{0 1 2 3} {4 5 6 7}} {
+    set previous ""
+    foreach index $row {
+      if {![dict exists $parts $index]} {
+        continue
+      }
+      set inst [dict get $parts $index]
+      set planned [expr {$index < 4 ? "R0" : "MX"}]
+      if {[$inst getOrient] ne $planned} {
+        fault "u_part$index is [$inst getOrient], planned $planned"
+      }
+      set box [$inst getBBox]
+      if {$index < 4 && [$box yMin] < ([$die yMin] + [$die yMax]) / 2} {
+        fault "u_part$index stands in the south row, planned north"
+      }
+      if {$index >= 4 && [$box yMax] > ([$die yMin] + [$die yMax]) / 2} {
+        fault "u_part$index stands in the north row, planned south"
+      }
+      if {$previous ne ""} {
+        if {[$box xMin] <= [$previous xMax]} {
+          fault "u_part$index does not stand east of its western neighbour"
+        }
+        lappend channels [list [$previous xMax] [$box yMin] [$box xMin] [$box yMax]]
+        set width [microns [expr {[$box xMin] - [$previous xMax]}]]
+        if {$width > 12.0} {
+          fault [format "channel west of u_part%d is %.2f um, at most 12" $index $width]
+        }
+      }
+      set previous $box
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        fault "[$inst getName] stands in a channel between partitions"
+      }
+    }
+  }
+  set hard 0
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      incr hard
+    }
+  }
+  if {$hard < [llength $channels]} {
+    fault "$hard hard blockages for [llength $channels] channels"
+  }
+}
+
 # scan chains
 # a chain is followed from its scan input through buffers and inverters to each scan flop's SI,
 # and from that flop's QN onwards, until it reaches the matching scan output

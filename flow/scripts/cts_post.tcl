@@ -1,24 +1,48 @@
 source $::env(FLOW_SCRIPTS)/clock_tree.tcl
 
-# macro clock pins onto the nearest ungated leaf
+# macro clock pins on buffers of their own
+# each macro's clock pins get a buffer beside them, a sibling of the nearest ungated leaf buffer on
+# that leaf's parent net, so that the 25 fF of a macro clock pin does not slow a register leaf
 set leaves [ungated_leaves]
+set pins_by_macro {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst pin
-  set iterm [$inst findITerm $pin]
-  lassign [$iterm getAvgXY] found x y
+  dict lappend pins_by_macro $inst $pin
+}
+set count 0
+dict for {inst pins} $pins_by_macro {
+  lassign [[$inst findITerm [lindex $pins 0]] getAvgXY] found x y
   set best ""
   dict for {name leaf} $leaves {
     lassign $leaf net driver
-    set box [$driver getBBox]
-    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {[$driver findITerm A] eq "NULL"} {
+      continue
+    }
+    lassign [$driver getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
-  $iterm connect $best
+  set parent [[$best findITerm A] getNet]
+  set name park_clock_buffer_[incr count]
+  set buffer [odb::dbInst_create [ord::get_db_block] [$best getMaster] $name]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  foreach output [$buffer getITerms] {
+    if {[$output isOutputSignal]} {
+      $output connect $net
+    }
+  }
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
 }
-utl::info FLW 931 "[llength $::macro_clock_pins] macro clock pins moved onto register tree leaves"
+utl::info FLW 931 "[llength $::macro_clock_pins] macro clock pins on $count buffers beside their macros"
 
 # budgets against the built tree
 set_propagated_clock [all_clocks]
