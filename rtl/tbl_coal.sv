@@ -432,8 +432,10 @@ module tbl_coal #(
       for (int i = 0; i < LANES; i++) begin
         emit_now[i] = emit[i] && (lane_number[i][5:2] == current_partition);
         emit_later[i] = emit[i] && !emit_now[i];
-        if (emit_later[i]) begin
-          later_valid[lane_number[i][1:0]] = 1'b1;
+        for (int f = 0; f < 4; f++) begin
+          if (emit_later[i] && lane_number[i][1:0] == 2'(f)) begin
+            later_valid[f] = 1'b1;
+          end
         end
       end
     end
@@ -460,10 +462,12 @@ module tbl_coal #(
     always_ff @(posedge held_gclk) begin
       held_partition <= later_partition;
       for (int i = 0; i < LANES; i++) begin
-        if (emit_later[i]) begin
-          held_offset[lane_number[i][1:0]] <= beat_offset[i];
-          held_straddle[lane_number[i][1:0]] <= beat_straddle[i];
-          held_entry[lane_number[i][1:0]] <= entry_of[i];
+        for (int f = 0; f < 4; f++) begin
+          if (emit_later[i] && lane_number[i][1:0] == 2'(f)) begin
+            held_offset[f] <= beat_offset[i];
+            held_straddle[f] <= beat_straddle[i];
+            held_entry[f] <= entry_of[i];
+          end
         end
       end
     end
@@ -476,9 +480,13 @@ module tbl_coal #(
       for (int i = 0; i < LANES; i++) begin
         if (emit_now[i]) begin
           lanes_next = lanes_next | lane_bit[i];
-          offset_next[5*lane_number[i][1:0] +: 5] = beat_offset[i];
-          straddle_next[lane_number[i][1:0]] = beat_straddle[i];
-          entry_next[6*lane_number[i][1:0] +: 6] = entry_of[i];
+          for (int f = 0; f < 4; f++) begin
+            if (lane_number[i][1:0] == 2'(f)) begin
+              offset_next[5*f +: 5] = beat_offset[i];
+              straddle_next[f] = beat_straddle[i];
+              entry_next[6*f +: 6] = entry_of[i];
+            end
+          end
         end
       end
       for (int f = 0; f < 4; f++) begin
@@ -502,9 +510,13 @@ module tbl_coal #(
         emit_now[i] = emit[i];
         if (emit_now[i]) begin
           lanes_next = lanes_next | lane_bit[i];
-          offset_next[5*lane_number[i][1:0] +: 5] = beat_offset[i];
-          straddle_next[lane_number[i][1:0]] = beat_straddle[i];
-          entry_next[6*lane_number[i][1:0] +: 6] = entry_of[i];
+          for (int f = 0; f < 4; f++) begin
+            if (lane_number[i][1:0] == 2'(f)) begin
+              offset_next[5*f +: 5] = beat_offset[i];
+              straddle_next[f] = beat_straddle[i];
+              entry_next[6*f +: 6] = entry_of[i];
+            end
+          end
         end
       end
     end
