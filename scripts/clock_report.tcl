@@ -14,8 +14,8 @@ suppress_message STA 1140
 suppress_message ORD 2056
 
 # design
-# flat: the final netlists of both levels with their extracted parasitics, the partition's under every
-# copy; the defaults are where the sign-off runs leave them
+# flat: the final netlists with their extracted parasitics, at the top both levels with the partition's
+# under every copy; the defaults are where the sign-off runs leave them
 set corners {slow SS fast FF}
 define_corners {*}[dict keys $corners]
 set runs $root/build/signoff
@@ -58,8 +58,10 @@ dict for {corner process} $corners {
 
 if {$flat} {
   read_verilog [expr {[info exists ::env(PART_NETLIST)] ? $::env(PART_NETLIST) : "$runs/tbl_part/layout/final.v"}]
-  read_verilog [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$runs/tbl_top/layout/final.v"}]
-  link_design tbl_top
+  if {$level eq "tbl_top"} {
+    read_verilog [expr {[info exists ::env(TOP_NETLIST)] ? $::env(TOP_NETLIST) : "$runs/tbl_top/layout/final.v"}]
+  }
+  link_design $level
 }
 source $root/flow/scripts/set_rc.tcl
 
@@ -71,9 +73,13 @@ if {$flat} {
   set top_parasitics [expr {[info exists ::env(TOP_PARASITICS)] ? $::env(TOP_PARASITICS) : "$runs/tbl_top/parasitics"}]
   set part_parasitics [expr {[info exists ::env(PART_PARASITICS)] ? $::env(PART_PARASITICS) : "$runs/tbl_part/parasitics"}]
   dict for {corner process} $corners {
-    read_spef -corner $corner $top_parasitics/$process.spef
-    foreach inst [get_cells u_part*] {
-      read_spef -corner $corner -path [get_full_name $inst] $part_parasitics/$process.spef
+    if {$level eq "tbl_top"} {
+      read_spef -corner $corner $top_parasitics/$process.spef
+      foreach inst [get_cells -quiet u_part*] {
+        read_spef -corner $corner -path [get_full_name $inst] $part_parasitics/$process.spef
+      }
+    } else {
+      read_spef -corner $corner $part_parasitics/$process.spef
     }
   }
 } else {
@@ -98,7 +104,7 @@ foreach inst [get_cells -hierarchical *] {
     foreach name {rclk wclk} {
       lappend sinks [list [get_pins [get_full_name $inst]/$name] rise macro]
     }
-  } elseif {$cell eq "tbl_part"} {
+  } elseif {$cell eq "tbl_part" && !$flat} {
     lappend sinks [list [get_pins [get_full_name $inst]/clk] rise partition_pin]
   }
 }
@@ -157,8 +163,6 @@ foreach sink $sinks {
   set group $level
   if {$flat && [regexp {^(u_part[0-7])/} $name -> part]} {
     set group $part
-  } elseif {$flat} {
-    set group tbl_top
   }
   foreach corner [dict keys $corners] {
     set time [arrival $pin $edge $corner]
