@@ -112,3 +112,4 @@ check-floorplan-bad:
 
 clean-stamps:
 	rm -rf build/stamps
+include checks.mk

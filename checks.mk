@@ -1,0 +1,29 @@
+# sign-off checks, CI and the release build
+SIGNOFF ?= signoff
+part_placed = $(call results,tbl_part)/3_place.odb
+top_synth = $(call results,tbl_top)/1_2_yosys.v
+
+.PHONY: test model signoff signoff-function early-part early-top own-checks
+
+# the test command of CI: function checks at both levels, the partition through placement, early checks
+test: signoff-function ci early-part early-top check-floorplan-bad
+	scripts/xcheck_reset.sh
+
+signoff-function:
+	$(SIGNOFF) run signoff/tbl_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_part
+	$(SIGNOFF) run signoff/tbl_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_top
+
+early-part: tbl_part-place
+	$(SIGNOFF) run signoff/tbl_part.toml --early $(part_placed) --out build/signoff/early_part
+
+early-top: tbl_top-synth
+	$(SIGNOFF) run signoff/tbl_top.toml --early $(top_synth) --out build/signoff/early_top
+
+# protocol models, outside CI
+model:
+	bash model/run.sh
+
+# every level from a clean checkout to GDS, then the sign-off command and the own scripts
+signoff: tbl_top-final
+	$(SIGNOFF) run signoff/tbl_part.toml --out build/signoff/tbl_part
+	$(SIGNOFF) run signoff/tbl_top.toml --out build/signoff/tbl_top
