@@ -85,11 +85,11 @@ if {$flat} {
 } else {
   estimate_parasitics -placement
 }
+# the slack query also brings the arrivals up to date
 puts [format "setup_slack_ps %.1f" [worst_slack -max]]
 
 # clock sinks
 # flops by active edge, macro clock pins, and at a top read alone the partitions' clock pins
-set clock [get_clocks clk]
 set sinks {}
 foreach edge {rise fall} {
   foreach pin [get_pins -quiet [all_registers -edge_triggered -clock_pins -${edge}_clock clk]] {
@@ -110,14 +110,15 @@ foreach inst [get_cells -hierarchical *] {
 }
 
 # late arrival of one edge of clk at a pin, from the arrival at the clk port
+# OpenSTA names a path's corner and clock edge only in its tag, so the tag is parsed
 proc arrival {pin edge corner} {
   set latest ""
   set vertex [lindex [$pin vertices] 0]
+  set mark [expr {$edge eq "rise" ? "^" : "v"}]
   foreach transition {rise fall} {
     set paths [$vertex path_iterator $transition max]
     while {[$paths has_next]} {
       set path [$paths next]
-      set mark [expr {$edge eq "rise" ? "^" : "v"}]
       if {[regexp {^\S+ (\S+) \S+ clk (\S) \(clock prop\)} [$path tag] -> found found_edge] &&
           $found eq $corner && $found_edge eq $mark} {
         set time [$path arrival]
@@ -148,7 +149,8 @@ foreach corner [dict keys $corners] {
     }
     $paths finish
     if {![dict exists $port_arrival $corner $edge]} {
-      dict set port_arrival $corner $edge [expr {$edge eq "rise" ? 0.0 : [$clock period] / 2}]
+      lappend faults "no $edge arrival of clk at its port at the $corner corner"
+      dict set port_arrival $corner $edge 0.0
     }
   }
 }
