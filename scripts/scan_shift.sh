@@ -3,18 +3,19 @@
 # tbl_top needs the partition's database too, since its chains run through the partitions
 set -u -o pipefail
 
+fail() {
+  echo "$1"
+  echo FAIL
+  exit 1
+}
+
+[ $# -ge 2 ] || fail "usage: scripts/scan_shift.sh LEVEL ODB [PARTITION_ODB]"
 FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 PLATFORM_DIR=${PLATFORM_DIR:-$FLOW_HOME/platforms/asap7}
 WORK=$(realpath -m "${WORK:-build/checks/scan_$1}")
 level=$1
 odb=$(realpath -m "$2")
 part_odb=${3:+$(realpath -m "$3")}
-
-fail() {
-  echo "$1"
-  echo FAIL
-  exit 1
-}
 
 rm -rf "$WORK"
 mkdir -p "$WORK"
