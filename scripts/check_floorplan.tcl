@@ -243,14 +243,15 @@ if {$level eq "tbl_top"} {
       }
     }
   }
-  set hard 0
-  foreach blockage [$block getBlockages] {
-    if {![$blockage isSoft]} {
-      incr hard
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    foreach channel $channels {
+      lassign $channel x0 y0 x1 y1
+      if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+        fault "row [$row getName] reaches into a channel between partitions"
+        break
+      }
     }
-  }
-  if {$hard < [llength $channels]} {
-    fault "$hard hard blockages for [llength $channels] channels"
   }
 }
 

@@ -42,16 +42,6 @@ foreach inst [dict values $parts] {
   $inst setPlacementStatus FIRM
 }
 
-# channels
-# the 10 um channels between partitions hold no cells
-for {set column 0} {$column < 3} {incr column} {
-  set x0 [expr {$column_x($column) + $part_w}]
-  set x1 $column_x([expr {$column + 1}])
-  foreach y [list $south_y $north_y] {
-    create_blockage -region [list $x0 $y $x1 [expr {$y + $part_h}]]
-  }
-}
-
 # spine units
 # west to east in data-flow order, each fenced to a share of the spine by its cell area, with gaps;
 # strips of 8 um along both partition edges stay free, because repair and clock buffers join no
@@ -91,3 +81,9 @@ foreach unit $units {
     $area($unit) $x [expr {$x + $width}]]
   set x [expr {$x + $width + $gap}]
 }
+
+# pins
+# the placer diverges on the fenced spine units while the pins are free, so the pins are placed here,
+# beside the partitions, and placed again to the same constraints before placement
+source $::env(FLOW_SCRIPTS)/top_pins.tcl
+place_pins -hor_layers M4 -ver_layers M5

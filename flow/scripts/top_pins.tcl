@@ -23,24 +23,24 @@ foreach bterm [$block getBTerms] {
   set box [$source getBBox]
   set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [expr {$side eq "n" ? $die_h : 0.0}]
-  place_pin -pin_name $name -layer $::env(IO_PLACER_V) -location [list $x $y] -pin_size {0.024 0.288} \
+  place_pin -pin_name $name -layer M5 -location [list $x $y] -pin_size {0.024 0.288} \
     -force_to_die_boundary
 }
 
 # writeback control over the middle channel
-set control {}
+set control {n {} s {}}
 foreach side {n s} {
   foreach port [get_ports "wb_${side}_valid wb_${side}_last wb_${side}_comp* wb_${side}_dest*"] {
-    lappend control($side) [get_full_name $port]
+    dict lappend control $side [get_full_name $port]
   }
 }
 set x0 [expr {$die_w / 2.0 - 12.0}]
 set x1 [expr {$die_w / 2.0 + 12.0}]
-set_io_pin_constraint -pin_names $control(n) -region top:$x0-$x1
-set_io_pin_constraint -pin_names $control(s) -region bottom:$x0-$x1
+set_io_pin_constraint -pin_names [dict get $control n] -region top:$x0-$x1
+set_io_pin_constraint -pin_names [dict get $control s] -region bottom:$x0-$x1
 
 # clock at the middle of the west edge
-place_pin -pin_name clk -layer $::env(IO_PLACER_H) -location [list 0 $middle] -pin_size {0.288 0.024} \
+place_pin -pin_name clk -layer M4 -location [list 0 $middle] -pin_size {0.288 0.024} \
   -force_to_die_boundary
 
 # command, APB, resets and scan west around the spine; return and L1 request east

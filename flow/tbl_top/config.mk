@@ -37,7 +37,9 @@ export DIE_AREA = 0 0 536.8 268.4
 export CORE_AREA = 1.08 1.08 535.68 267.3
 export FASTROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_floorplan.tcl
-export MACRO_ROWS_HALO_X = 1
+# the rows stop 5.5 um short of each partition's sides, so the 10 um channels between partitions have no
+# rows and hold no cells; hard blockages there would also count against every placement fence
+export MACRO_ROWS_HALO_X = 5.5
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
