@@ -48,11 +48,11 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 # placement
 export PLACE_DENSITY = 0.45
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
+# the detailed placement improver cannot assign fenced cells to row segments (DPL-0400)
+export ENABLE_DPO = 0
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
-export PLACE_SETUP_MARGIN = 50
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # clock tree
