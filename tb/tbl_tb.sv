@@ -493,6 +493,7 @@ module tbl_tb;
   bit          entry_high_half [1024];
   bit          entry_returned [1024];
   int          entry_accept_edge [1024];
+  int          entry_return_edge [1024];
   int          alloc_next = 0;
   int          request_next = 0;
   int          retire_next = 0;
@@ -536,6 +537,9 @@ module tbl_tb;
   int          pending_g [$];
   int          pending_due [$];
   int          returned_history [$];
+  int          inject_g [$];
+  logic [7:0]  inject_tag [$];
+  int          inject_due [$];
   bit          req_was_waiting = 0;
   logic [47:0] req_last_data;
 
@@ -616,6 +620,9 @@ module tbl_tb;
     pending_g.delete();
     pending_due.delete();
     returned_history.delete();
+    inject_g.delete();
+    inject_tag.delete();
+    inject_due.delete();
     req_was_waiting = 0;
     l1_credits = 0;
     credits_seen = 0;
@@ -834,6 +841,7 @@ module tbl_tb;
     int slot;
     slot = entry_wave[tag];
     entry_returned[tag] = 1;
+    entry_return_edge[tag] = sample_edge;
     if (trace) begin
       $display("return of allocation %0d at edge %0d: wave %0d lanes %h", entry_g[tag], sample_edge,
                wave_number[slot], entry_lanes[tag]);
@@ -904,6 +912,15 @@ module tbl_tb;
     end
     if (l1_freeze || l1_credits == 0) begin
       return;
+    end
+    for (int i = 0; i < inject_due.size(); i++) begin
+      if (inject_due[i] <= edge_count + 1) begin
+        send_return(inject_g[i] % 1024, inject_tag[i], ~sector_data(entry_sector[inject_g[i] % 1024]), 0);
+        inject_g.delete(i);
+        inject_tag.delete(i);
+        inject_due.delete(i);
+        return;
+      end
     end
     if (l1_inject_percent > 0 && pending_g.size() > 0 && returned_history.size() > 0 &&
         $urandom_range(99) < l1_inject_percent) begin
@@ -1990,6 +2007,92 @@ module tbl_tb;
     end
   endtask
 
+  function automatic bit is_pending(int g);
+    for (int i = 0; i < pending_g.size(); i++) begin
+      if (pending_g[i] == g) begin
+        return 1;
+      end
+    end
+    return 0;
+  endfunction
+
+  // returns in the given order, one a cycle, each as soon as it has been requested
+  task automatic release_in_order(int order [$]);
+    int due;
+    int start;
+    due = edge_count + 1;
+    for (int n = 0; n < order.size(); n++) begin
+      start = edge_count;
+      while (!is_pending(order[n]) && edge_count - start < 2000) begin
+        @(posedge clk);
+      end
+      if (!is_pending(order[n])) begin
+        fail($sformatf("allocation %0d was never requested, so it cannot be returned in order", order[n]));
+        return;
+      end
+      if (due < edge_count + 1) begin
+        due = edge_count + 1;
+      end
+      for (int i = 0; i < pending_g.size(); i++) begin
+        if (pending_g[i] == order[n]) begin
+          pending_due[i] = due;
+        end
+      end
+      due++;
+    end
+  endtask
+
+  task automatic release_all();
+    for (int i = 0; i < pending_g.size(); i++) begin
+      pending_due[i] = edge_count + 1;
+    end
+  endtask
+
+  task automatic inject(int g, logic [7:0] tag, int due);
+    inject_g.push_back(g);
+    inject_tag.push_back(tag);
+    inject_due.push_back(due);
+  endtask
+
+  task automatic wait_requests();
+    int start;
+    start = edge_count;
+    while ((cmd_queue.size() > 0 || request_next < alloc_next) && edge_count - start < 4000) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic wait_waves_done();
+    int start;
+    start = edge_count;
+    while ((cmd_queue.size() > 0 || waves_in_flight() > 0) && edge_count - start < 4000 && !finished) begin
+      @(posedge clk);
+    end
+    if (waves_in_flight() > 0) begin
+      fail($sformatf("%0d waves still in flight after 4000 cycles", waves_in_flight()));
+      report_waves();
+      abort_run = 1;
+    end
+  endtask
+
+  // lanes in ascending order, each in its own sector, with their returns let go at once
+  task automatic pad_allocations(int count);
+    int n;
+    while (count > 0) begin
+      n = (count > 32) ? 32 : count;
+      cmd_queue.push_back(make_command(3, 1, random_base() & ~45'h1F, 32, 0,
+                                       (n == 32) ? 32'hFFFF_FFFF : ((32'd1 << n) - 1)));
+      count -= n;
+      wait_requests();
+      release_all();
+      wait_waves_done();
+    end
+  endtask
+
+  task automatic pad_to_entry(int entry);
+    pad_allocations(((entry - alloc_next) % 64 + 64) % 64);
+  endtask
+
   // one wave whose returns are released one at a time with the block otherwise idle
   task automatic latency_case(command_t c, bit reverse);
     int first_g;
@@ -2011,6 +2114,28 @@ module tbl_tb;
       wait_returned(reverse ? alloc_next - 1 - k : first_g + k);
       wait_edges(14);
     end
+    start = edge_count;
+    while (wave_live[slot] && edge_count - start < 300) begin
+      @(posedge clk);
+    end
+    wait_edges(4);
+  endtask
+
+  // the two halves of one straddled element at consecutive edges, so that the second takes the first
+  // from the park write register
+  task automatic bypass_case(command_t c, bit high_first);
+    int first_g;
+    int slot;
+    int start;
+    int order [$];
+    first_g = alloc_next;
+    slot = waves_accepted % 64;
+    cmd_queue.push_back(c);
+    wait_requests();
+    wait_edges(12);
+    order.push_back(high_first ? first_g + 1 : first_g);
+    order.push_back(high_first ? first_g : first_g + 1);
+    release_in_order(order);
     start = edge_count;
     while (wave_live[slot] && edge_count - start < 300) begin
       @(posedge clk);
@@ -2044,6 +2169,11 @@ module tbl_tb;
         latency_case(c, count[0]);
       end
     end
+    for (int lane = 0; lane < lanes; lane++) begin
+      bypass_case(make_command(3, 4, random_base() | 45'h1F, 0, 0, 32'd1 << lane), lane[0]);
+      bypass_case(make_command(3, 4, random_base() | 45'h1F, 0, 0, 32'd1 << lane), !lane[0]);
+    end
+    note("halves of a straddled RGBA32 element at consecutive edges in both orders, in every lane");
     exact_latency = 0;
     latency_case(make_command(0, 2, random_base(), 1, 0, 0), 0);
     latency_case(make_command(8, 3, random_base(), 1, 0, 32'hFFFF_FFFF), 0);
@@ -2087,8 +2217,87 @@ module tbl_tb;
     end
   endtask
 
+  // two back-to-back waves of 64 entries from entry 0, every lane straddling; the park slot at entry 0
+  // must not be given to the second wave while entry 1 still misses
+  task automatic park_pair_case(bit successor_first);
+    int first_g;
+    int g;
+    int order [$];
+    pad_to_entry(0);
+    first_g = alloc_next;
+    straddle_waves(2);
+    for (int w = 0; w < 2; w++) begin
+      g = first_g + 64 * w;
+      order.push_back(successor_first ? g + 1 : g);
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int e = 2 + (successor_first ? 1 - parity : parity); e < (successor_first ? 62 : 63); e += 2) begin
+          order.push_back(g + e);
+        end
+      end
+      // entry 62 is closed by the allocation of entry 63, which waits for entry 0 to retire; entry 63
+      // is closed only with the next wave's first allocation, which waits for entry 1, so entry 1
+      // goes back before entry 63 in the first wave
+      if (successor_first) begin
+        order.push_back(g);
+        order.push_back(g + 62);
+        order.push_back(g + 63);
+      end
+      else begin
+        order.push_back(w == 0 ? g + 1 : g + 63);
+        order.push_back(w == 0 ? g + 63 : g + 1);
+      end
+    end
+    release_in_order(order);
+    wait_waves_done();
+    g = first_g + 64;
+    if (entry_accept_edge[g % 1024] <= entry_return_edge[(g - 63) % 1024]) begin
+      fail($sformatf("allocation %0d (entry 0, wrap %0d) requested at edge %0d, before allocation %0d returned at edge %0d",
+                     g, (g / 64) % 4, entry_accept_edge[g % 1024], g - 63, entry_return_edge[(g - 63) % 1024]));
+    end
+  endtask
+
+  // a target wave in one slot, with the slots below it held by one-lane waves; at stride 32 every lane
+  // straddles and lane L has entries E + L and E + L + 1, returned in one of four orders
+  task automatic slot_straddle_round(int slot, int first_entry, int order_kind);
+    int first_g;
+    int order [$];
+    pad_to_entry(first_entry - slot);
+    for (int s = 0; s < slot; s++) begin
+      cmd_queue.push_back(make_command(3, 1, random_base() & ~45'h1F, 32, 0, 32'd1 << $urandom_range(31)));
+    end
+    cmd_queue.push_back(make_command(2, 4, (random_base() & ~45'h1F) + 24, 32, 0, 32'hFFFF_FFFF));
+    wait_requests();
+    first_g = alloc_next - 33;
+    for (int s = 0; s < slot; s++) begin
+      order.push_back(first_g - slot + s);
+    end
+    case (order_kind)
+      0, 1: begin
+        for (int parity = 0; parity < 2; parity++) begin
+          for (int e = (parity + order_kind) % 2; e <= 32; e += 2) begin
+            order.push_back(first_g + e);
+          end
+        end
+      end
+      2: begin
+        for (int e = 0; e <= 32; e++) begin
+          order.push_back(first_g + e);
+        end
+      end
+      default: begin
+        for (int e = 32; e >= 0; e--) begin
+          order.push_back(first_g + e);
+        end
+      end
+    endcase
+    release_in_order(order);
+    wait_waves_done();
+  endtask
+
   task automatic test_straddle();
+    int shifts [8];
     program_format(2, 7'h29);
+    program_format(3, 7'h06);
     l1_ready_percent = 100;
     l1_mode = 2;
     l1_low_latency = 6;
@@ -2119,6 +2328,24 @@ module tbl_tb;
     l1_ready_percent = 70;
     straddle_waves(4);
     drain("random order");
+
+    l1_mode = 3;
+    l1_ready_percent = 100;
+    park_pair_case(0);
+    note("park reuse over the wrap: entry 0 first, then the other even entries, entry 1 last but for entry 63");
+    park_pair_case(1);
+    note("park successor first: entry 1 first, entry 0 last but for entries 62 and 63, which wait for it");
+    drain("park cases");
+
+    // entry offsets that flip every bit of every lane's entry
+    shifts = '{0, 1, 2, 4, 8, 16, 32, 48};
+    for (int slot = 0; slot < 8; slot++) begin
+      for (int r = 0; r < 8; r++) begin
+        slot_straddle_round(slot, shifts[r], r % 4);
+      end
+    end
+    note("every lane straddling in each of the eight slots, eight rounds a slot, halves far apart and at consecutive edges in both orders");
+    drain("straddles in every slot");
     check_counters("end of straddle");
     for (int first = 0; first < 2; first++) begin
       note($sformatf("%s half first: %0d lanes with halves 1 cycle apart, %0d 2 apart, %0d 3 apart, %0d further",
