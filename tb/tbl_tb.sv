@@ -373,8 +373,14 @@ module tbl_tb;
     endcase
   endfunction
 
+  // words planted over the hash by runs that need exact element values
+  logic [31:0] planted [logic [42:0]];
+
   function automatic logic [31:0] mem_word(logic [42:0] word_address);
     logic [63:0] h;
+    if (planted.exists(word_address)) begin
+      return planted[word_address];
+    end
     h = {21'b0, word_address};
     h = h * 64'h9E37_79B9_7F4A_7C15 + 64'h632B_E59B_D9B4_E019;
     h = h ^ (h >> 29);
@@ -405,6 +411,45 @@ module tbl_tb;
       element[8 * j +: 8] = word[8 * byte_address[1:0] +: 8];
     end
     return element;
+  endfunction
+
+  task automatic plant_element(logic [44:0] address, int size, logic [127:0] value);
+    logic [44:0] byte_address;
+    logic [31:0] word;
+    for (int j = 0; j < size; j++) begin
+      byte_address = address + 45'(j);
+      word = mem_word(byte_address[44:2]);
+      word[8 * byte_address[1:0] +: 8] = value[8 * j +: 8];
+      planted[byte_address[44:2]] = word;
+    end
+  endtask
+
+  // edge values of an n-bit component: zero, one, all ones, the sign bit and its neighbours, every
+  // negative power of two and every positive one below the sign bit
+  function automatic int edge_values(int width);
+    return 2 * width + 3;
+  endfunction
+
+  function automatic logic [31:0] edge_value(int width, int k);
+    logic [31:0] mask;
+    logic [31:0] sign;
+    mask = (width == 32) ? 32'hFFFF_FFFF : ((32'd1 << width) - 1);
+    sign = 32'd1 << (width - 1);
+    k = k % edge_values(width);
+    case (k)
+      0: return 0;
+      1: return 1;
+      2: return mask;
+      3: return sign;
+      4: return sign - 1;
+      5: return sign + 1;
+      default: begin
+        if (k < width + 5) begin
+          return (mask << (k - 5)) & mask;
+        end
+        return 32'd1 << (k - width - 4);
+      end
+    endcase
   endfunction
 
   // addresses and coalescing
@@ -2185,6 +2230,74 @@ module tbl_tb;
     check_counters("end of latency");
   endtask
 
+  // every valid format in every lane with the edge values of its component widths; the four-component
+  // layouts give each lane every edge value, the others two waves each
+  task automatic edge_waves();
+    int codes [$];
+    int batch;
+    int code;
+    int layout;
+    int comps;
+    int longest;
+    int waves;
+    int size;
+    int serial;
+    bit present;
+    int lsb;
+    int width;
+    logic [44:0] base;
+    logic [127:0] element;
+    logic [31:0] value;
+    command_t c;
+    for (int v = 0; v < 128; v++) begin
+      if (format_valid(7'(v))) begin
+        codes.push_back(v);
+      end
+    end
+    serial = 0;
+    for (int first = 0; first < codes.size(); first += 16) begin
+      wait_commands_sent();
+      batch = (codes.size() - first < 16) ? codes.size() - first : 16;
+      for (int i = 0; i < batch; i++) begin
+        program_format(i, 7'(codes[first + i]));
+      end
+      for (int i = 0; i < batch; i++) begin
+        code = codes[first + i];
+        layout = code % 16;
+        size = element_size(4'(layout));
+        comps = 0;
+        longest = 0;
+        for (int comp = 0; comp < 4; comp++) begin
+          component_field(4'(layout), comp, present, lsb, width);
+          if (present) begin
+            comps++;
+            if (edge_values(width) > longest) begin
+              longest = edge_values(width);
+            end
+          end
+        end
+        waves = (comps == 4 || layout == 11) ? (longest + comps - 1) / comps : 2;
+        for (int w = 0; w < waves; w++) begin
+          base = 45'h0A00_0000_0000 + 45'(serial) * 45'h1000;
+          serial++;
+          for (int lane = 0; lane < lanes; lane++) begin
+            element = 0;
+            for (int comp = 0; comp < comps; comp++) begin
+              component_field(4'(layout), comp, present, lsb, width);
+              value = edge_value(width, w * comps + comp + lane);
+              element = element | (128'(value) << lsb);
+            end
+            plant_element(base + 45'(lane * size), size, element);
+          end
+          c = make_command(i, 4, base, 16'(size), 0, 32'hFFFF_FFFF);
+          cmd_queue.push_back(c);
+        end
+      end
+    end
+    note($sformatf("edge values of every component width in every lane: %0d waves over %0d valid formats", serial,
+                   codes.size()));
+  endtask
+
   task automatic test_formats();
     l1_mode = 1;
     l1_latency_min = 2;
@@ -2207,6 +2320,7 @@ module tbl_tb;
         end
       end
     end
+    edge_waves();
     drain("formats");
     check_counters("end of formats");
   endtask
