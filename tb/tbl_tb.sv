@@ -527,6 +527,7 @@ module tbl_tb;
   logic [3:0]  lane_written [64][32];
   int          lane_half_edge [64][32];
   bit          lane_low_first [64][32];
+  int          lane_last_edge [64][32];
 
   // tracker entries as the bench allocates them, by allocation number modulo 1024; commands run up
   // to eight waves ahead of the tracker, so one ring of 256 tags is not enough
@@ -783,6 +784,7 @@ module tbl_tb;
       lane_due[slot][lane] = 0;
       lane_done[slot][lane] = NEVER;
       lane_written[slot][lane] = 0;
+      lane_last_edge[slot][lane] = NEVER;
     end
     waves_accepted++;
     count_waves++;
@@ -1287,6 +1289,9 @@ module tbl_tb;
         end
       end
       lane_written[slot][lane][comp] = 1;
+      if (comp == count - 1) begin
+        lane_last_edge[slot][lane] = edge_count;
+      end
       stat_components++;
       if (exact_latency && edge_count != lane_done[slot][lane] + 5 + comp) begin
         fail($sformatf("wave %0d lane %0d component %0d at edge %0d, expected t + %0d = %0d for the return at t = %0d",
@@ -2474,6 +2479,48 @@ module tbl_tb;
     end
   endtask
 
+  // duplicates at the next edge and later, the three other wraps of an outstanding and of a returned
+  // entry, and tags of entries behind a request that l1_req_ready holds
+  task automatic stale_and_duplicate();
+    int first_g;
+    int due;
+    int dropped;
+    int ready_at;
+    dropped = count_dropped;
+    cmd_queue.push_back(make_command(0, 4, random_base() & ~45'h1F, 32, 0, 32'h0000_00FF));
+    wait_requests();
+    first_g = alloc_next - 8;
+    due = edge_count + 4;
+    for (int i = 0; i < pending_g.size(); i++) begin
+      if (pending_g[i] == first_g) begin
+        pending_due[i] = due;
+      end
+    end
+    inject(first_g, 8'(first_g), due + 1);
+    inject(first_g, 8'(first_g), due + 6);
+    for (int k = 1; k < 4; k++) begin
+      inject(first_g + 1, 8'(first_g + 1 + 64 * k), due + 2 + k);
+      inject(first_g, 8'(first_g + 64 * k), due + 7 + k);
+    end
+    wait_edges(30);
+    ready_at = edge_count + 60;
+    l1_ready_low_until = ready_at;
+    cmd_queue.push_back(make_command(0, 4, random_base() & ~45'h1F, 32, 0, 32'h0000_00FF));
+    wait_commands_sent();
+    wait_edges(4);
+    inject(request_next + 1, 8'(request_next + 1), edge_count + 2);
+    inject(alloc_next - 1, 8'(alloc_next - 1), edge_count + 3);
+    while (edge_count < ready_at) begin
+      @(posedge clk);
+    end
+    wait_requests();
+    release_all();
+    drain("stale and duplicate tags");
+    if (count_dropped - dropped != 10) begin
+      fail($sformatf("%0d returns dropped by the bench's count in the directed case, expected 10", count_dropped - dropped));
+    end
+  endtask
+
   task automatic test_stress();
     for (int i = 0; i < 14; i++) begin
       program_format(i, random_valid_format());
@@ -2523,6 +2570,14 @@ module tbl_tb;
     end
     drain("ready held low", 40000);
     note("l1_req_ready held low for 400 cycles three times, 25% duplicate and stale returns");
+    check_counters("after ready held low");
+
+    l1_mode = 3;
+    l1_inject_percent = 0;
+    l1_ready_percent = 100;
+    cmd_gap_percent = 0;
+    stale_and_duplicate();
+    note("duplicates at the next edge and 5 later, three other wraps of an outstanding and a returned entry, two tags behind a held request");
     check_counters("end of stress");
     if (stat_outstanding != 63) begin
       fail($sformatf("the tracker never held 63 outstanding entries (most %0d)", stat_outstanding));
@@ -2530,6 +2585,164 @@ module tbl_tb;
     if (stat_in_flight != 8) begin
       fail($sformatf("eight waves were never in flight (most %0d)", stat_in_flight));
     end
+  endtask
+
+  // eight waves of one sector each fill the slots in order; the first `younger` of them then finish and
+  // are replaced by waiting headers of another format, so that the low slots hold the youngest waves
+  task automatic fill_slots(int younger, output int slot_g [8]);
+    int order [$];
+    for (int s = 0; s < 8; s++) begin
+      cmd_queue.push_back(make_command(0, 4, random_base() & ~45'h1F, 0, 0, 32'hFFFF_FFFF));
+    end
+    wait_requests();
+    for (int s = 0; s < 8; s++) begin
+      slot_g[s] = alloc_next - 8 + s;
+    end
+    if (younger > 0) begin
+      for (int s = 0; s < younger; s++) begin
+        cmd_queue.push_back(make_command(1, 4, random_base() & ~45'h1F, 0, 0, 32'hFFFF_FFFF));
+      end
+      for (int s = 0; s < younger; s++) begin
+        order.push_back(slot_g[s]);
+      end
+      release_in_order(order);
+      wait_requests();
+      for (int s = 0; s < younger; s++) begin
+        slot_g[s] = alloc_next - younger + s;
+      end
+    end
+  endtask
+
+  // every slot's return at consecutive edges, so that groups contend; with the oldest slot first and
+  // the younger ones next, or with the slots from both ends
+  task automatic age_round(int younger, int order_kind);
+    int slot_g [8];
+    int order [$];
+    fill_slots(younger, slot_g);
+    if (order_kind == 0) begin
+      order.push_back(slot_g[younger % 8]);
+      for (int s = 0; s < younger; s++) begin
+        order.push_back(slot_g[s]);
+      end
+      for (int s = 7; s > younger; s--) begin
+        order.push_back(slot_g[s]);
+      end
+    end
+    else begin
+      for (int s = 0; s < 4; s++) begin
+        order.push_back(slot_g[s]);
+        order.push_back(slot_g[7 - s]);
+      end
+    end
+    release_in_order(order);
+    wait_waves_done();
+  endtask
+
+  // a waiting header takes the slot at once after the slot's last beat, with another format
+  task automatic slot_reuse_round(int slot, inout int gap_min, inout int gap_max);
+    int slot_g [8];
+    int order [$];
+    int number;
+    int accepted;
+    int last_edge;
+    int start;
+    fill_slots(0, slot_g);
+    number = waves_accepted - 8 + slot;
+    accepted = waves_accepted;
+    cmd_queue.push_back(make_command(1, 4, random_base() & ~45'h1F, 0, 0, 32'hFFFF_FFFF));
+    wait_edges(12);
+    order.push_back(slot_g[slot]);
+    release_in_order(order);
+    start = edge_count;
+    while (wave_live[number % 64] && edge_count - start < 200) begin
+      @(posedge clk);
+    end
+    last_edge = last_beat_edges[$];
+    while (waves_accepted == accepted && edge_count - start < 200) begin
+      @(posedge clk);
+    end
+    if (header_edges[$] - last_edge < gap_min) begin
+      gap_min = header_edges[$] - last_edge;
+    end
+    if (header_edges[$] - last_edge > gap_max) begin
+      gap_max = header_edges[$] - last_edge;
+    end
+    wait_requests();
+    release_all();
+    wait_waves_done();
+  endtask
+
+  // wave A's straddled lane has its low half back; wave B, accepted later, returns its two lanes at t
+  // and t + 1 and A's high half follows at t + 2, so A's group must come between B's two groups
+  task automatic older_wave_group(bit a_above, int a_lane, int b_first, int b_second);
+    int hold_g;
+    int a_g;
+    int b_g;
+    int a_number;
+    int b_number;
+    int order [$];
+    if (a_above) begin
+      cmd_queue.push_back(make_command(3, 1, random_base() & ~45'h1F, 32, 0, 32'h1));
+      wait_requests();
+      hold_g = alloc_next - 1;
+    end
+    a_number = waves_accepted;
+    cmd_queue.push_back(make_command(2, 4, (random_base() & ~45'h1F) + 24, 0, 0, 32'd1 << a_lane));
+    wait_requests();
+    a_g = alloc_next - 2;
+    order.push_back(a_g);
+    if (a_above) begin
+      order.push_back(hold_g);
+    end
+    release_in_order(order);
+    wait_edges(30);
+    b_number = waves_accepted;
+    cmd_queue.push_back(make_command(2, 4, random_base() & ~45'h1F, 32, 0, (32'd1 << b_first) | (32'd1 << b_second)));
+    wait_requests();
+    b_g = alloc_next - 2;
+    wait_edges(12);
+    order.delete();
+    order.push_back(b_g);
+    order.push_back(b_g + 1);
+    order.push_back(a_g + 1);
+    release_in_order(order);
+    wait_waves_done();
+    if (lane_last_edge[a_number % 64][a_lane] >= lane_last_edge[b_number % 64][b_second]) begin
+      fail($sformatf("older wave %0d's group ended at edge %0d, after the younger wave's second lane at %0d",
+                     a_number, lane_last_edge[a_number % 64][a_lane], lane_last_edge[b_number % 64][b_second]));
+    end
+    if (lane_last_edge[b_number % 64][b_second] != lane_done[b_number % 64][b_second] + 15) begin
+      fail($sformatf("younger wave's second lane: return at edge %0d, last component at %0d, expected t + 15",
+                     lane_done[b_number % 64][b_second], lane_last_edge[b_number % 64][b_second]));
+    end
+  endtask
+
+  task automatic test_slots();
+    int gap_min;
+    int gap_max;
+    program_format(0, 7'h02);
+    program_format(1, 7'h11);
+    program_format(2, 7'h49);
+    program_format(3, 7'h06);
+    l1_mode = 3;
+    l1_ready_percent = 100;
+    for (int younger = 0; younger < 8; younger++) begin
+      age_round(younger, 0);
+      age_round(younger, 1);
+    end
+    note("slots 0 to k - 1 refilled with younger waves for k = 0 to 7, every slot's return at consecutive edges in two orders");
+    gap_min = NEVER;
+    gap_max = 0;
+    for (int slot = 0; slot < 8; slot++) begin
+      slot_reuse_round(slot, gap_min, gap_max);
+    end
+    note($sformatf("each slot reused by a waiting header of another format %0d to %0d edges after its last beat",
+                   gap_min, gap_max));
+    older_wave_group(0, 28, 5, 17);
+    older_wave_group(1, 3, 9, 30);
+    note("older wave's group between a younger wave's two lanes, with the older wave in the lower and in the higher slot");
+    drain("slots");
+    check_counters("end of slots");
   endtask
 
   task automatic test_core_reset();
@@ -2861,6 +3074,7 @@ module tbl_tb;
       "latency": test_latency();
       "formats": test_formats();
       "straddle": test_straddle();
+      "slots": test_slots();
       "stress": test_stress();
       "core_reset": test_core_reset();
       "apb_reset": test_apb_reset();
