@@ -44,6 +44,8 @@ dict for {inst pins} $pins_by_macro {
 }
 utl::info FLW 931 "[llength $::macro_clock_pins] macro clock pins on $count buffers beside their macros"
 
+source $::env(FLOW_SCRIPTS)/scan_restitch.tcl
+
 # budgets against the built tree
 set_propagated_clock [all_clocks]
 set ::clock_tree_built 1
