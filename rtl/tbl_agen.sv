@@ -166,8 +166,9 @@ module tbl_agen #(
     select_last <= group_last;
   end
 
-  // stage 2: the sixteen partial products, the base and the offset reduced
-  // to two rows by carry-save layers, all modulo 2^45
+  // stages 2 and 3: the sixteen partial products, the base and the offset
+  // reduced to two rows by carry-save layers, all modulo 2^45
+  // the first three layers reduce 18 rows to 6 and the last three 6 to 2
   function automatic int rows_after(int layers);
     int rows;
     rows = 18;
@@ -178,7 +179,19 @@ module tbl_agen #(
   endfunction
 
   localparam int LAYERS = 6;
+  localparam int SPLIT = 3;
+  localparam int MIDDLE_ROWS = rows_after(SPLIT);
 
+  logic              middle_valid;
+  logic              middle_gclk;
+  logic [44:0]       middle_row [LANES][MIDDLE_ROWS];
+  logic [LANES-1:0]  middle_active;
+  logic [2:0]        middle_slot;
+  logic [3:0]        middle_last_byte;
+  logic [4:0]        middle_first;
+  logic              middle_last;
+
+  logic [44:0] tree_middle [LANES][MIDDLE_ROWS];
   logic [44:0] tree_sum [LANES];
   logic [44:0] tree_carry [LANES];
 
@@ -191,25 +204,60 @@ module tbl_agen #(
     assign row[0][16] = select_base;
     assign row[0][17] = {33'd0, select_offset};
 
+    // the register between the halves
+    for (genvar r = 0; r < MIDDLE_ROWS; r++) begin : g_middle
+      assign tree_middle[i][r] = row[SPLIT][r];
+    end
+
     for (genvar layer = 0; layer < LAYERS; layer++) begin : g_layer
       localparam int ROWS = rows_after(layer);
       for (genvar g = 0; g < ROWS / 3; g++) begin : g_compress
         logic [44:0] a;
         logic [44:0] b;
         logic [44:0] c;
-        assign a = row[layer][3*g];
-        assign b = row[layer][3*g+1];
-        assign c = row[layer][3*g+2];
+        if (layer == SPLIT) begin : g_from_middle
+          assign a = middle_row[i][3*g];
+          assign b = middle_row[i][3*g+1];
+          assign c = middle_row[i][3*g+2];
+        end else begin : g_from_row
+          assign a = row[layer][3*g];
+          assign b = row[layer][3*g+1];
+          assign c = row[layer][3*g+2];
+        end
         assign row[layer+1][2*g] = a ^ b ^ c;
         assign row[layer+1][2*g+1] = {(a[43:0] & b[43:0]) | (a[43:0] & c[43:0]) | (b[43:0] & c[43:0]), 1'b0};
       end
       for (genvar k = 0; k < ROWS % 3; k++) begin : g_pass
-        assign row[layer+1][2*(ROWS/3)+k] = row[layer][3*(ROWS/3)+k];
+        if (layer == SPLIT) begin : g_from_middle
+          assign row[layer+1][2*(ROWS/3)+k] = middle_row[i][3*(ROWS/3)+k];
+        end else begin : g_from_row
+          assign row[layer+1][2*(ROWS/3)+k] = row[layer][3*(ROWS/3)+k];
+        end
       end
     end
 
     assign tree_sum[i] = row[LAYERS][0];
     assign tree_carry[i] = row[LAYERS][1];
+  end
+
+  tbl_icg u_icg_middle (
+    .clk     (clk),
+    .en      (advance && select_valid),
+    .scan_en (scan_en),
+    .gclk    (middle_gclk)
+  );
+
+  always_ff @(posedge middle_gclk) begin
+    for (int i = 0; i < LANES; i++) begin
+      for (int r = 0; r < MIDDLE_ROWS; r++) begin
+        middle_row[i][r] <= tree_middle[i][r];
+      end
+    end
+    middle_active <= select_active;
+    middle_slot <= select_slot;
+    middle_last_byte <= select_last_byte;
+    middle_first <= select_first;
+    middle_last <= select_last;
   end
 
   logic              reduce_valid;
@@ -224,7 +272,7 @@ module tbl_agen #(
 
   tbl_icg u_icg_reduce (
     .clk     (clk),
-    .en      (advance && select_valid),
+    .en      (advance && middle_valid),
     .scan_en (scan_en),
     .gclk    (reduce_gclk)
   );
@@ -234,14 +282,14 @@ module tbl_agen #(
       reduce_sum[i] <= tree_sum[i];
       reduce_carry[i] <= tree_carry[i];
     end
-    reduce_active <= select_active;
-    reduce_slot <= select_slot;
-    reduce_last_byte <= select_last_byte;
-    reduce_first <= select_first;
-    reduce_last <= select_last;
+    reduce_active <= middle_active;
+    reduce_slot <= middle_slot;
+    reduce_last_byte <= middle_last_byte;
+    reduce_first <= middle_first;
+    reduce_last <= middle_last;
   end
 
-  // stage 3: carry-propagate add
+  // stage 4: carry-propagate add
   logic        address_gclk;
   logic [44:0] address [LANES];
 
@@ -263,20 +311,20 @@ module tbl_agen #(
     ad_last <= reduce_last;
   end
 
-  always_comb begin
-    for (int i = 0; i < LANES; i++) begin
-      ad_address[45*i +: 45] = address[i];
-    end
+  for (genvar i = 0; i < LANES; i++) begin : g_address
+    assign ad_address[45*i +: 45] = address[i];
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       select_valid <= 1'b0;
+      middle_valid <= 1'b0;
       reduce_valid <= 1'b0;
       ad_valid <= 1'b0;
     end else if (advance) begin
       select_valid <= issue;
-      reduce_valid <= select_valid;
+      middle_valid <= select_valid;
+      reduce_valid <= middle_valid;
       ad_valid <= reduce_valid;
     end
   end
