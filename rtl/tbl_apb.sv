@@ -200,6 +200,30 @@ module tbl_apb (
   assign fmt_entry = format_table[fmt_index];
 
   // event counters
+  // every event is registered here first, because the tracker's events
+  // come the length of the spine
+  logic event_wave;
+  logic event_bad_format;
+  logic event_request;
+  logic event_return;
+  logic event_drop;
+
+  always_ff @(posedge clk) begin
+    if (core_rst || fmt_rst) begin
+      event_wave <= 1'b0;
+      event_bad_format <= 1'b0;
+      event_request <= 1'b0;
+      event_return <= 1'b0;
+      event_drop <= 1'b0;
+    end else begin
+      event_wave <= ev_wave;
+      event_bad_format <= ev_bad_format;
+      event_request <= ev_request;
+      event_return <= ev_return;
+      event_drop <= ev_drop;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst || fmt_rst) begin
       count_waves <= '0;
@@ -208,19 +232,19 @@ module tbl_apb (
       count_dropped <= '0;
       count_bad_format <= '0;
     end else begin
-      if (ev_wave) begin
+      if (event_wave) begin
         count_waves <= count_waves + 32'd1;
       end
-      if (ev_request) begin
+      if (event_request) begin
         count_requests <= count_requests + 32'd1;
       end
-      if (ev_return) begin
+      if (event_return) begin
         count_returns <= count_returns + 32'd1;
       end
-      if (ev_drop) begin
+      if (event_drop) begin
         count_dropped <= count_dropped + 32'd1;
       end
-      if (ev_bad_format) begin
+      if (event_bad_format) begin
         count_bad_format <= count_bad_format + 32'd1;
       end
     end
