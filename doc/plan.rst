@@ -133,11 +133,15 @@ registered.
      - allocate ``al_entry`` in this cycle
    * - ``cl_valid``
      - coal
-     - entry ``cl_entry`` is closed and its request is loaded into the L1
-       request register in this cycle; it is outstanding from then on
+     - entry ``cl_entry`` is closed and its request enters the L1 request
+       queue in this cycle
    * - ``cl_entry[5:0]``, ``cl_slot[2:0]``, ``cl_mask[31:0]``
      - coal
      - the entry, its wave slot and its final lane mask
+   * - ``rq_valid``
+     - coal
+     - the request of entry ``rq_entry[5:0]`` is on ``l1_req_data`` from the
+       start of this cycle, and the entry is outstanding from the next edge
    * - ``ln_valid``
      - coal
      - lanes of slot ``ln_slot`` are taken in this cycle
@@ -150,7 +154,12 @@ registered.
        closed
 
 A lane is always taken (``ln_valid``) in the same cycle as, or before, the
-close of every entry that holds it. ``we_valid`` comes in the cycle of the last
+close of every entry that holds it. The L1 request queue holds two requests,
+the head on ``l1_req_*`` and one behind it. The coalescer stalls a close only
+while the second place is full, so ``l1_req_ready`` reaches the queue's
+registers and never the coalescer or the tracker. An entry is outstanding once
+its request is on the pins, not when it enters the queue, because a return for
+a request that has not been presented must be dropped. ``we_valid`` comes in the cycle of the last
 close of the wave or later, and once for every wave, an empty one included.
 
 The coalescer drives ``l1_req_*``, ``ev_request`` and the shared lane

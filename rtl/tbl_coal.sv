@@ -32,6 +32,9 @@ module tbl_coal #(
   output logic                          we_valid,
   output logic [2:0]                    we_slot,
 
+  output logic                          rq_valid,
+  output logic [5:0]                    rq_entry,
+
   output logic                          l1_req_valid,
   output logic [47:0]                   l1_req_data,
   input  logic                          l1_req_ready,
@@ -91,9 +94,9 @@ module tbl_coal #(
   end
 
   // beat register, with a spare behind it
-  // ad_ready comes from the spare register alone, so that l1_req_ready and
-  // al_ready stall the coalescer in the cycle they arrive without reaching
-  // back through the address generator into command decode
+  // ad_ready comes from the spare register alone, so that a full request
+  // queue and al_ready stall the coalescer in the cycle they arrive without
+  // reaching back through the address generator into command decode
   logic              accept;
   logic              spare_valid;
   logic              spare_load;
@@ -284,11 +287,12 @@ module tbl_coal #(
   logic [2:0]  open_slot;
   logic [31:0] open_mask;
   logic        closing;
+  logic        queue_valid;
   logic        stall;
   logic        progress;
 
   assign closing = open_valid && (allocate || open_final || (beat_done && beat_last));
-  assign stall = (closing && l1_req_valid && !l1_req_ready) || (allocate && !al_ready);
+  assign stall = (closing && queue_valid) || (allocate && !al_ready);
   assign progress = !stall;
   assign beat_free = !beat_valid || (beat_done && progress);
 
@@ -360,31 +364,52 @@ module tbl_coal #(
     open_mask <= allocate ? fresh_mask : (open_mask | close_add);
   end
 
-  // l1 request register
-  logic request_gclk;
+  // l1 request queue, a head on the pins and one entry behind it
+  // the coalescer stalls only when the second entry is full, so l1_req_ready
+  // reaches the queue's own registers and nothing upstream
+  logic [47:0] request_new;
+  logic [47:0] queue_data;
+  logic        head_load;
+  logic        queue_gclk;
+  logic        head_gclk;
 
-  tbl_icg u_icg_request (
+  assign request_new = {open_wrap, open_entry, open_sector + {39'd0, open_upper}};
+  assign head_load = (!l1_req_valid || l1_req_ready) && (queue_valid || cl_valid);
+
+  tbl_icg u_icg_queue (
     .clk     (clk),
     .en      (cl_valid),
     .scan_en (scan_en),
-    .gclk    (request_gclk)
+    .gclk    (queue_gclk)
   );
 
-  always_ff @(posedge request_gclk) begin
-    l1_req_data <= {open_wrap, open_entry, open_sector + {39'd0, open_upper}};
+  always_ff @(posedge queue_gclk) begin
+    queue_data <= request_new;
+  end
+
+  tbl_icg u_icg_head (
+    .clk     (clk),
+    .en      (head_load),
+    .scan_en (scan_en),
+    .gclk    (head_gclk)
+  );
+
+  always_ff @(posedge head_gclk) begin
+    l1_req_data <= queue_valid ? queue_data : request_new;
+    rq_entry <= queue_valid ? queue_data[45:40] : open_entry;
   end
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
       l1_req_valid <= 1'b0;
+      queue_valid <= 1'b0;
+      rq_valid <= 1'b0;
       ev_request <= 1'b0;
       we_valid <= 1'b0;
     end else begin
-      if (cl_valid) begin
-        l1_req_valid <= 1'b1;
-      end else if (l1_req_ready) begin
-        l1_req_valid <= 1'b0;
-      end
+      l1_req_valid <= (l1_req_valid && !l1_req_ready) || queue_valid || cl_valid;
+      queue_valid <= (queue_valid || (cl_valid && l1_req_valid)) && !l1_req_ready;
+      rq_valid <= head_load;
       ev_request <= l1_req_valid && l1_req_ready;
       we_valid <= progress && ((closing && open_final) || (!allocate && beat_done && beat_last));
     end

@@ -207,6 +207,8 @@ module tbl_top #(
   logic [5:0]  cl_entry;
   logic [2:0]  cl_slot;
   logic [31:0] cl_mask;
+  logic        rq_valid;
+  logic [5:0]  rq_entry;
   logic        ln_valid;
   logic [2:0]  ln_slot;
   logic [31:0] ln_mask;
@@ -247,6 +249,8 @@ module tbl_top #(
     .ln_straddle  (ln_straddle),
     .we_valid     (we_valid),
     .we_slot      (we_slot),
+    .rq_valid     (rq_valid),
+    .rq_entry     (rq_entry),
     .l1_req_valid (l1_req_valid),
     .l1_req_data  (l1_req_data),
     .l1_req_ready (l1_req_ready),
@@ -285,6 +289,8 @@ module tbl_top #(
     .cl_entry    (cl_entry),
     .cl_slot     (cl_slot),
     .cl_mask     (cl_mask),
+    .rq_valid    (rq_valid),
+    .rq_entry    (rq_entry),
     .ln_valid    (ln_valid),
     .ln_slot     (ln_slot),
     .ln_mask     (ln_mask),

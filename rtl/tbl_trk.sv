@@ -16,6 +16,8 @@ module tbl_trk (
   input  logic [5:0]   cl_entry,
   input  logic [2:0]   cl_slot,
   input  logic [31:0]  cl_mask,
+  input  logic         rq_valid,
+  input  logic [5:0]   rq_entry,
   input  logic         ln_valid,
   input  logic [2:0]   ln_slot,
   input  logic [31:0]  ln_mask,
@@ -145,23 +147,6 @@ module tbl_trk (
     assign entry_slot[e] = slot;
   end
 
-  // the request is on l1_req_data from the close edge, and a return sampled
-  // at that edge cannot answer it, so the entry is outstanding one edge later
-  logic       close_valid;
-  logic [5:0] close_entry;
-
-  always_ff @(posedge clk) begin
-    if (core_rst) begin
-      close_valid <= 1'b0;
-    end else begin
-      close_valid <= cl_valid;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    close_entry <= cl_entry;
-  end
-
   // pass of each entry against the head
   always_ff @(posedge clk) begin
     for (int e = 0; e < 64; e++) begin
@@ -173,6 +158,8 @@ module tbl_trk (
   // with at most 63 entries in use, an outstanding entry below the head is of
   // the current pass and one at or above it of the previous pass, so no wrap
   // is stored per entry and the tag's wrap compare comes last
+  // a request is outstanding from the edge after rq_valid, because a return
+  // sampled at the edge that puts it on l1_req_data cannot answer it
   // bc_mask is not qualified here, because the partitions qualify it with
   // bc_valid
   logic        select_current;
@@ -226,7 +213,7 @@ module tbl_trk (
       tail <= tail_next;
       al_ready <= (head_next + 6'd1) != tail_next;
       for (int e = 0; e < 64; e++) begin
-        if (close_valid && close_entry == 6'(e)) begin
+        if (rq_valid && rq_entry == 6'(e)) begin
           outstanding[e] <= 1'b1;
         end else if (hit && port_select[e]) begin
           outstanding[e] <= 1'b0;
