@@ -58,9 +58,16 @@ module tbl_trk (
   // return port register
   // the entry field is also kept decoded, so that the lookup starts from
   // one-hot selects
+  // the select has four copies, for the internal lookup, for bc_valid and
+  // bc_slot, and for each half of bc_mask, so that no output waits for the
+  // fanout of another, and the keep attribute stops synthesis from merging
+  // them
   logic         port_valid;
   logic [7:0]   port_tag;
   logic [63:0]  port_select;
+  logic [63:0]  port_select_broadcast;
+  logic [63:0]  port_select_north;
+  logic [63:0]  port_select_south;
   logic [255:0] port_data;
 
   always_ff @(posedge clk) begin
@@ -73,8 +80,27 @@ module tbl_trk (
 
   always_ff @(posedge clk) begin
     port_tag <= ret_tag;
-    port_select <= 64'd1 << ret_tag[5:0];
     port_data <= ret_data;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_select <= 64'd1 << ret_tag[5:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_select_broadcast <= 64'd1 << ret_tag[5:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_select_north <= 64'd1 << ret_tag[5:0];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    port_select_south <= 64'd1 << ret_tag[5:0];
   end
 
   assign bc_data = port_data;
@@ -111,12 +137,16 @@ module tbl_trk (
   // tracker ring
   // free and open entries are told apart by the head and tail, so an entry
   // keeps only its outstanding and returned flags
+  // the outstanding flag is kept split by the pass of the entry against the
+  // head, current below it and previous at or above it, so that the lookup
+  // needs no compare with the head
   logic [5:0]  head;
   logic [1:0]  head_wrap;
   logic [5:0]  tail;
-  logic [63:0] outstanding;
+  logic [63:0] current;
+  logic [63:0] previous;
+  logic [63:0] outstanding_next;
   logic [63:0] returned;
-  logic [63:0] below_head;
   logic [31:0] entry_mask [64];
   logic [2:0]  entry_slot [64];
   logic        retire;
@@ -147,13 +177,6 @@ module tbl_trk (
     assign entry_slot[e] = slot;
   end
 
-  // pass of each entry against the head
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < 64; e++) begin
-      below_head[e] <= 6'(e) < head_next;
-    end
-  end
-
   // tag lookup
   // with at most 63 entries in use, an outstanding entry below the head is of
   // the current pass and one at or above it of the previous pass, so no wrap
@@ -162,34 +185,40 @@ module tbl_trk (
   // sampled at the edge that puts it on l1_req_data cannot answer it
   // bc_mask is not qualified here, because the partitions qualify it with
   // bc_valid
-  logic        select_current;
-  logic        select_previous;
-  logic        wrap_current;
-  logic        wrap_previous;
+  logic        use_current;
+  logic        use_previous;
   logic        hit;
   logic [31:0] hit_mask;
   logic [2:0]  hit_slot;
+  logic [2:0]  broadcast_slot;
 
   always_comb begin
     hit_mask = 32'd0;
     hit_slot = 3'd0;
+    broadcast_slot = 3'd0;
     for (int e = 0; e < 64; e++) begin
+      if (port_select_north[e]) begin
+        hit_mask[15:0] = hit_mask[15:0] | entry_mask[e][15:0];
+      end
+      if (port_select_south[e]) begin
+        hit_mask[31:16] = hit_mask[31:16] | entry_mask[e][31:16];
+      end
       if (port_select[e]) begin
-        hit_mask = hit_mask | entry_mask[e];
         hit_slot = hit_slot | entry_slot[e];
+      end
+      if (port_select_broadcast[e]) begin
+        broadcast_slot = broadcast_slot | entry_slot[e];
       end
     end
   end
 
-  assign select_current = |(port_select & outstanding & below_head);
-  assign select_previous = |(port_select & outstanding & ~below_head);
-  assign wrap_current = port_tag[7:6] == head_wrap;
-  assign wrap_previous = port_tag[7:6] == (head_wrap - 2'd1);
-  assign hit = port_valid & ((select_current & wrap_current) | (select_previous & wrap_previous));
+  assign use_current = port_valid & (port_tag[7:6] == head_wrap);
+  assign use_previous = port_valid & (port_tag[7:6] == (head_wrap - 2'd1));
+  assign hit = (use_current & (|(port_select & current))) | (use_previous & (|(port_select & previous)));
 
-  assign bc_valid = hit;
+  assign bc_valid = (use_current & (|(port_select_broadcast & current))) | (use_previous & (|(port_select_broadcast & previous)));
   assign bc_entry = port_tag[5:0];
-  assign bc_slot = hit_slot;
+  assign bc_slot = broadcast_slot;
   assign bc_mask = hit_mask;
 
   // allocation and retirement
@@ -197,13 +226,26 @@ module tbl_trk (
   assign head_next = head + {5'd0, al_valid};
   assign tail_next = tail + {5'd0, retire};
 
+  always_comb begin
+    for (int e = 0; e < 64; e++) begin
+      if (rq_valid && rq_entry == 6'(e)) begin
+        outstanding_next[e] = 1'b1;
+      end else if (hit && port_select[e]) begin
+        outstanding_next[e] = 1'b0;
+      end else begin
+        outstanding_next[e] = current[e] | previous[e];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (core_rst) begin
       head <= 6'd0;
       head_wrap <= 2'd0;
       tail <= 6'd0;
       al_ready <= 1'b0;
-      outstanding <= 64'd0;
+      current <= 64'd0;
+      previous <= 64'd0;
       returned <= 64'd0;
     end else begin
       head <= head_next;
@@ -213,11 +255,8 @@ module tbl_trk (
       tail <= tail_next;
       al_ready <= (head_next + 6'd1) != tail_next;
       for (int e = 0; e < 64; e++) begin
-        if (rq_valid && rq_entry == 6'(e)) begin
-          outstanding[e] <= 1'b1;
-        end else if (hit && port_select[e]) begin
-          outstanding[e] <= 1'b0;
-        end
+        current[e] <= outstanding_next[e] & (6'(e) < head_next);
+        previous[e] <= outstanding_next[e] & (6'(e) >= head_next);
         if (hit && port_select[e]) begin
           returned[e] <= 1'b1;
         end else if (retire && tail == 6'(e)) begin
