@@ -53,7 +53,6 @@ module tbl_part (
   logic [3:0]   bc_mask_q;
   logic         ws_valid_q;
   logic [2:0]   ws_slot_q;
-  logic [1:0]   ws_comp_q;
   logic [3:0]   ws_mask_q;
 
   always_ff @(posedge clk) begin
@@ -82,8 +81,21 @@ module tbl_part (
     bc_data_q <= bc_data;
     bc_mask_q <= bc_mask;
     ws_slot_q <= ws_slot;
-    ws_comp_q <= ws_comp;
     ws_mask_q <= ws_mask;
+  end
+
+  // one-hot writeback slot and component for each lane, decoded ahead of the
+  // input register so that every lane's element select starts from its own
+  // register, and the keep attribute stops synthesis from merging the copies
+  logic [3:0][7:0] ws_pick_q;
+  logic [3:0][1:0] ws_lane_comp_q;
+
+  for (genvar i = 0; i < 4; i++) begin : g_ws_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      ws_pick_q[i] <= 8'd1 << ws_slot;
+      ws_lane_comp_q[i] <= ws_comp;
+    end
   end
 
   // slot formats, decoded ahead of the slot select because the select arrives late
@@ -148,13 +160,6 @@ module tbl_part (
   assign bc_lane = {4{bc_valid_q}} & bc_mask_q;
   assign ws_lane = {4{ws_valid_q}} & ws_mask_q;
 
-  // one-hot slot per lane, so each element select line drives one lane only
-  logic [3:0][7:0] ws_pick;
-
-  for (genvar i = 0; i < 4; i++) begin : g_pick
-    assign ws_pick[i] = ws_lane[i] ? 8'd1 << ws_slot_q : 8'd0;
-  end
-
   tbl_lane u_lane0 (
     .clk         (clk),
     .reset_n     (reset_n),
@@ -169,8 +174,8 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[0]),
-    .ws_pick     (ws_pick[0]),
-    .ws_comp     (ws_comp_q),
+    .ws_pick     (ws_pick_q[0]),
+    .ws_comp     (ws_lane_comp_q[0]),
     .ws_width    (ws_width),
     .ws_type     (ws_type),
     .ws_present  (ws_present),
@@ -192,8 +197,8 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[1]),
-    .ws_pick     (ws_pick[1]),
-    .ws_comp     (ws_comp_q),
+    .ws_pick     (ws_pick_q[1]),
+    .ws_comp     (ws_lane_comp_q[1]),
     .ws_width    (ws_width),
     .ws_type     (ws_type),
     .ws_present  (ws_present),
@@ -215,8 +220,8 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[2]),
-    .ws_pick     (ws_pick[2]),
-    .ws_comp     (ws_comp_q),
+    .ws_pick     (ws_pick_q[2]),
+    .ws_comp     (ws_lane_comp_q[2]),
     .ws_width    (ws_width),
     .ws_type     (ws_type),
     .ws_present  (ws_present),
@@ -238,8 +243,8 @@ module tbl_part (
     .bc_entry    (bc_entry_q),
     .bc_data     (bc_data_q),
     .ws_valid    (ws_lane[3]),
-    .ws_pick     (ws_pick[3]),
-    .ws_comp     (ws_comp_q),
+    .ws_pick     (ws_pick_q[3]),
+    .ws_comp     (ws_lane_comp_q[3]),
     .ws_width    (ws_width),
     .ws_type     (ws_type),
     .ws_present  (ws_present),
