@@ -40,13 +40,17 @@ across each other.
        ``l1_req_ready`` high with a set probability or low for long periods,
        and returns sectors after a fixed round trip, a random latency, a
        latency per half of a straddled element, as pairs of halves a set
-       number of cycles apart, or when the run releases them. It sends only
-       against a credit, counts credits from edge *r* + 16 and can add
-       duplicate and stale-wrap returns with corrupted data.
+       number of cycles apart, or when the run releases them. A run can also
+       give a list of allocations, which are then returned one a cycle in that
+       order, each once its request has been accepted. It sends only against a
+       credit, counts credits from edge *r* + 16 and can add duplicate and
+       stale-wrap returns with corrupted data, at random or with a chosen tag
+       at a chosen edge.
    * - sector memory
      - Gives every 32-bit word a value from a hash of its word address. About
        one word in three is taken from a table of edge values (zeros, ones,
-       infinities, NaNs, subnormals, largest and smallest numbers).
+       infinities, NaNs, subnormals, largest and smallest numbers). A run can
+       plant words over the hash to give chosen elements exact values.
    * - register-file model
      - Checks every writeback beat against the waves in flight, with the
        expected value of every lane and component computed from sector
@@ -94,7 +98,9 @@ run in which they apply.
      - Every request has the expected tag and sector, in entry order.
        ``l1_req_valid`` and ``l1_req_data`` hold until acceptance. No entry is
        requested or allocated while the entry after it is still in use, so
-       at most 63 are outstanding.
+       at most 63 are outstanding. In the park cases of the straddle run,
+       entry 0 of the next pass is requested only after entry 1 has
+       returned.
    * - sector return
      - A duplicate, a stale wrap or a return in reset changes no data.
        Every return sampled outside reset gives exactly one credit. A credit
@@ -108,7 +114,9 @@ run in which they apply.
        from component 0 with one mask. Exactly one beat of a wave has
        ``last`` high, it is the wave's final beat, and a wave with no active
        lane gets it with an empty mask. A lane is written no earlier than
-       edge *t* + 5 after the return *t* that completes it.
+       edge *t* + 5 after the return *t* that completes it, and exactly at
+       *t* + 5 + *k* for component *k* where a run asks for the uncontended
+       latency.
    * - scheduler
      - A group includes every lane of its wave that was whole at edge
        *e* - 5 for a group starting at edge *e*, and it starts only if no
@@ -148,21 +156,25 @@ returns, dropped returns and APB transfers checked.
      - 40 waves of RGBA32 FLOAT, stride 16 from a 32-byte aligned base, all
        lanes, four components, L1 round trip 48 cycles with ready always high.
        The steady state is taken over the last beats of waves 10 to 39.
-     - ``wave_cycles`` (at most 16), ``stream_latency`` (at most 11)
-     - O1, O4, B4
+     - ``wave_cycles`` (at most 16), ``stream_latency`` (at most 14)
+     - O1, O4, B4, R4
    * - ``latency``
      - One wave at a time with its returns released one by one and nothing
        else in flight: all lanes in one sector, all lanes on one element, and
        one straddled element with its halves in either order, for eight
-       formats and counts 1 to 4. Component *k* must be at edge
-       *t* + 5 + *k*.
+       formats and counts 1 to 4. Then one straddled RGBA32 element in each
+       lane with its halves at consecutive edges, in both orders. Component
+       *k* must be at edge *t* + 5 + *k* of the return that completes the
+       element.
      - ``sector_latency`` (at most 11)
      - O1
    * - ``formats``
      - The reference model's wave vectors, then all 128 layout and type codes
        in the table, four waves each with counts 1 to 4, at random aligned,
        unaligned, straddling, sparse, stride 0, large-stride and
-       top-of-address-space addresses. Random latency, ready 80 %.
+       top-of-address-space addresses. Random latency, ready 80 %. Then 258
+       waves of 32 lanes over the 55 valid formats with planted edge values
+       (see Edge values).
      -
      - O3 (invalid formats)
    * - ``straddle``
@@ -171,14 +183,20 @@ returns, dropped returns and APB transfers checked.
        high halves at 140, the reverse, the two halves of each lane 1, 2 and
        3 cycles apart in both orders, and random order, across many ring
        wraps. The run fails unless every one of those six spacings occurred.
+       Then the park reuse and park successor cases (see Protocol model
+       cases) and the slot sweep: a wave in which every lane straddles at
+       stride 32 is placed in each of the eight slots in turn, with one-lane
+       waves holding the slots below it, eight times a slot.
      -
      - O2
    * - ``stress``
      - Random waves of every address kind (stride 0, large strides, exec mask
        0 and one lane, invalid formats) with random latency, ready stalls and
        5 % duplicate and stale returns, then returns held for 250 cycles, then
-       ready held low for 400 cycles with 25 % injected returns. The run
-       fails unless 63 entries and eight waves were outstanding at once.
+       ready held low for 400 cycles with 25 % injected returns, then ten
+       chosen duplicate, stale and unsent tags. The run fails unless 63
+       entries and eight waves were outstanding at once, and unless the ten
+       chosen tags were all dropped.
      -
      - O2, O3, L3
    * - ``core_reset``
@@ -212,6 +230,171 @@ returns, dropped returns and APB transfers checked.
        type of an entry under a stream of headers that use it.
      -
      -
+   * - ``slots``
+     - Eight one-sector waves of 32 lanes fill the slots. For *k* = 0 to 7
+       the waves in slots 0 to *k* - 1 finish and are replaced by waiting
+       headers of another format, and the eight returns then arrive at
+       consecutive edges in two orders, so that older waves in higher slots
+       and younger waves in lower slots are ready at the same decision. Then
+       each slot is reused by a waiting header, and the older wave group case
+       is run with the older wave in the lower and in the higher slot.
+     -
+     -
+
+The workload run sees a single phase of the sustained stream, in which
+``stream_latency`` is 12, and holds it to the contended bound of 14. The
+protocol model's ``stream_phase`` case (first return delayed by 0 to 3
+cycles) gives no other phase with this L1 model. The L1 sends one return a
+cycle, so the returns queue behind a delayed first one and the whole
+stream moves by the delay.
+
+Edge values
+^^^^^^^^^^^
+
+For a component of *n* bits the edge values are 0, 1, 2^n - 1, 2^(n-1) and
+its two neighbours, the *n* - 1 negative powers of two and the *n* - 2
+positive powers below the sign bit, 2\ *n* + 3 values in all.
+Component *c* of lane *L* in wave *w* of a format takes value *w* x *m* +
+*c* + *L* of its width's list, where *m* is the number of components. A
+four-component layout (and RG11B10) gets enough waves for every lane to
+meet every value of its widths, and the other layouts get two waves. The
+elements are aligned at a stride of their size, so they do not straddle.
+
+Protocol model cases
+--------------------
+
+The cases of the protocol model reference, section Bench tests, are part
+of these runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - case
+     - run
+     - how it is run and checked
+   * - ``park_reuse_wrap``
+     - ``straddle``
+     - Two back-to-back waves of 64 entries from entry 0. Entry 0 returns
+       first, then the other even entries, then the odd ones, with entry 1
+       last but for entry 63. Allocation 64 must be requested after
+       allocation 1 has returned, at most 63 entries are in use, and every
+       lane of both waves gets its own data.
+   * - ``park_successor_first``
+     - ``straddle``
+     - As above with entry 1 first and entry 0 held until only entries 62
+       and 63 are left, since entry 62 is closed by the allocation of entry
+       63 and that waits for entry 0.
+   * - ``park_bypass``
+     - ``latency``
+     - Low and high halves at consecutive edges in both orders, in each of
+       the 32 lanes, with components 0 to 3 exactly at *t* + 5 to *t* + 8
+       of the second half.
+   * - ``older_wave_group``
+     - ``slots``
+     - Wave B's two lanes return at *t* and *t* + 1 and wave A's high half
+       at *t* + 2. A's group must end before B's second lane, and B's
+       second lane's last component must be at exactly *t* + 16. The case
+       runs with A in slot 0 and in slot 1.
+   * - ``stream_phase``
+     - ``workload``
+     - Not run as a case (see the note after the runs table).
+   * - ``stale_and_duplicate``
+     - ``stress``
+     - A duplicate at the next edge and 5 edges later, the three other
+       wraps of an outstanding entry and of a returned one, and the tags of
+       two entries behind a request that ``l1_req_ready`` holds. All ten
+       must be dropped, counted in ``DROPPED`` and credited.
+   * - ``slot_reuse``
+     - ``slots``
+     - A header waiting behind eight full slots takes each slot in turn
+       2 edges after its last beat, with another format, and the old wave's
+       last components must match the old format.
+
+Mutants
+-------
+
+The mutant check draws its mutants in one copy of each unit, so a feature
+is tested in every lane of every partition, in every slot and with every
+format. The table gives the survivors of the earlier bench and the run that
+now catches each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 44 14 32
+
+   * - level, number
+     - mutant
+     - run
+     - stimulus that shows it
+   * - part 8
+     - ``u_lane1.g_desc[7].entry_q[5]`` stuck at 0
+     - ``straddle``
+     - lane 1 straddling in slot 7 with a low entry of 32 or more
+   * - part 24
+     - element buffer of slot 6 in lane 3 written on every element write
+     - ``slots``
+     - slot 6's element waiting while other slots of lane 3 are written
+   * - part 90, 92
+     - half-arrived flag toggle stuck at 0 in lanes 1 and 2
+     - ``straddle``
+     - straddles in every slot of every lane
+   * - top 13
+     - ``sint`` inverted in the sign extension of the RGB10A2 w field
+     - ``formats``
+     - w of 2 and 3 with UINT and SINT in every lane
+   * - top 17
+     - SNORM32 magnitude low-bits test stuck at 1 in lane 28
+     - ``formats``
+     - negative powers of two in every lane
+   * - top 15, 96
+     - reset and clear of the scheduler's age matrix ``older``
+     - ``slots``
+     - older waves in higher slots ready with younger ones
+
+.. list-table:: Mutant check, default draw
+   :header-rows: 1
+   :widths: 16 21 21 42
+
+   * - level
+     - caught before
+     - caught now
+     - survivors now
+   * - partition, all
+     - 26 of 30
+     - 28 of 30
+     - 3, 26
+   * - partition, control
+     - 17 of 20
+     - 19 of 20
+     - 95
+   * - top, all
+     - 27 of 30
+     - 30 of 30
+     -
+   * - top, control
+     - 18 of 20
+     - 19 of 20
+     - 101
+
+The following survivors change no output that the specification gives a
+meaning to, so no test can show them.
+
+- Park read enable stuck at 1 (part 3 and 95). The park buffer is then read
+  at every edge instead of on every straddled broadcast. Its read data is
+  used only in the cycle after a second half, and the read for that half
+  is made in both designs, so the merged element is the same.
+- ``!straddle`` stuck at 0 in the byte mask (part 26). A whole element is
+  then masked as a low half. Through the top, a whole element gets only the
+  broadcast of its own entry, so the mask drops only bytes *j* with
+  *o* + *j* >= 32. Those lie beyond the element's size and are not read by
+  the conversion. Only a broadcast of another entry to a whole element,
+  which the top never sends, would show it at the partition's ports.
+- ``!first_half`` stuck at 1 in the element buffer write enable (top 101).
+  A first half is then also written to the element buffer. The second half
+  is always written later, before the lane can be in a beat's mask, so the
+  partial element reaches only ``wb_*_data`` of lanes whose mask bit is
+  low, which has no meaning.
 
 Reference model and vectors
 ---------------------------
@@ -259,3 +442,9 @@ What is not checked
 - Unknown values, because Verilator has two states. The four-state Icarus
   run covers the outputs after reset.
 - Clock periods other than 0.943 ns and 4 ns.
+- The edge at which a wave's last request is sent. The coalescer closes a
+  wave's last entry in the same step as the next wave's first allocation,
+  so while the tracker refuses that allocation the last request is held,
+  although its lane list is final. The park reuse case returns entry 1
+  before entry 63 for this reason.
+- Sustained-stream phases other than the one that the workload run takes.
