@@ -24,6 +24,19 @@ model:
 	bash model/run.sh
 
 # every level from a clean checkout to GDS, then the sign-off command and the own scripts
-signoff: tbl_top-final
+signoff: tbl_top-final own-checks
 	$(SIGNOFF) run signoff/tbl_part.toml --out build/signoff/tbl_part
 	$(SIGNOFF) run signoff/tbl_top.toml --out build/signoff/tbl_top
+
+# own scripts on the final databases: insertion and skew, hold-buffer and SLVT shares, scan flush
+part_final = $(call results,tbl_part)/6_final.odb
+top_final = $(call results,tbl_top)/6_final.odb
+
+own-checks: tbl_top-final
+	LEVEL=tbl_part ODB=$(part_final) openroad -exit -no_splash scripts/clock_report.tcl
+	LEVEL=tbl_top FLAT=1 openroad -exit -no_splash scripts/clock_report.tcl
+	ODB=$(part_final) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash scripts/hold_share.tcl
+	ODB=$(top_final) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash scripts/hold_share.tcl
+	scripts/scan_shift.sh tbl_part $(part_final)
+	scripts/scan_shift.sh tbl_top $(top_final) $(part_final)
+	scripts/xcheck_reset.sh
