@@ -24,9 +24,11 @@ model:
 	bash model/run.sh
 
 # every level from a clean checkout to GDS, then the sign-off command and the own scripts
-signoff: tbl_top-final own-checks
+# the flat clock report reads the netlists and parasitics that the sign-off runs leave
+signoff: tbl_top-final
 	$(SIGNOFF) run signoff/tbl_part.toml --out build/signoff/tbl_part
 	$(SIGNOFF) run signoff/tbl_top.toml --out build/signoff/tbl_top
+	$(MAKE) own-checks
 
 # own scripts on the final databases: insertion and skew, hold-buffer and SLVT shares, scan flush
 part_final = $(call results,tbl_part)/6_final.odb
