@@ -96,7 +96,11 @@ section Latency.
      - component *c* at the writeback pins
 
 The coalescer makes one allocation a cycle and stalls only on
-``l1_req_ready`` low (request register held) and a full tracker. A header
+``l1_req_ready`` low (request register held) and a full tracker. The RTL has
+a two-entry request queue at the L1 port in place of the model's single
+request register. The second place only delays the stall by one request, and
+an entry becomes outstanding when its request reaches the pins in both, so no
+rule of the model changes. A header
 writes the slot's format to the partition one edge after it is accepted. The
 entry at the ring's tail retires in the cycle after it returns. Each lane's
 park buffer is written one edge after the write register is loaded, and a
