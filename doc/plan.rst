@@ -214,15 +214,103 @@ sustained stream, where a wave boundary costs up to three beats.
 Sizes
 -----
 
-The first sizes come from the plan's estimates of 22,000 cells a partition and
-18,000 at the top, and are recomputed from the first synthesis in the run
-records.
+The plan's first sizes came from its estimates of 22,000 cells a partition
+and 18,000 at the top. The first synthesis (run r01) gave 31,626 cells for
+the partition and 25,772 for the top's own logic, with the delay mapping's
+buffers counted, and the partition was sized again from it.
 
-A partition of 22,000 cells of about 0.165 um2 holds about 3,630 um2 of cells
-and 1,873 um2 of macros (eight of 8.36 x 28 um). At 52 % utilization that is
-about 10,600 um2. With partitions *W* wide and *H* high, 10 um channels and
-5 um margins, a 2:1 outline of width 4\ *W* + 40 and height 2\ *H* + *S* + 10
-leaves a spine of height *S* = 2(*W* - *H*) + 10 um. About 530 wires run along
-the spine, which at about 55 % of the M4 and M6 tracks needs about 37 um. So
-*W* - *H* is about 13.5 um, and *W* x *H* = 10,600 um2 gives about
-110 x 96 um, and an outline of about 480 x 240 um.
+The partition is sized so that its cells, taps and the eight macros
+(8.36 x 28 um each, 1,873 um2 in all) fill 52 % of the core after scan
+insertion. That gives a core of 122.04 x 108.54 um and a die of
+124.2 x 110.7 um. Its shape follows from the spine. With partitions *W* wide
+and *H* high, 10 um channels and 5 um margins, a 2:1 outline is 4\ *W* + 40 wide
+and 2\ *H* + *S* + 10 high, which leaves a spine of *S* = 2(*W* - *H*) + 10 um.
+About 530 wires run along the spine (the broadcast, descriptors, writeback
+select, scan and the lane addresses). At about 55 % of the M4 and M6 tracks
+they need about 37 um. The partition's 13.5 um more width than height gives
+exactly that, and the outline is 536.8 x 268.4 um.
+
+Inside a partition the four lanes are vertical slices in lane order, about a
+quarter of the width each. The two macros of a lane stand as one column in the
+middle band. The columns of lanes 0 and 1 stand back to back at the boundary
+of their slices, lane 0's at R0 and lane 1's mirrored (MY), so that each
+column's pins face its own lane's logic, and lanes 2 and 3 the same. Every
+row beside a macro is then wider than 14 um and gets taps.
+
+Channels between partitions are 10 um, under the 12 um limit, and hold no
+cells. The top's cells sit in the spine at about 20 % utilization, so that
+the buses along it route.
+
+Partition port budgets
+----------------------
+
+Every partition input is registered at its pins and every output comes from a
+register, so each budget gives the share of the 943 ps cycle that lies in the
+top. Budgets count from the mean clock arrival at the partition's registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - ports
+     - budget
+     - derivation
+   * - ``bc_*`` in
+     - 500 ps
+     - the tracker's tag lookup and about 480 um of spine follow the top's
+       return port register in the same cycle
+   * - ``ds_*``, ``wv_*``, ``ws_*``, ``rst_n`` in
+     - 350 ps
+     - a top register and the crossing of the spine
+   * - ``wb_data``, ``wb_mask`` out
+     - 500 ps
+     - about 120 ps of top wire to the die edge and the block's 380 ps output
+       budget follow the pins
+   * - ``scan_in`` in, ``scan_out`` out
+     - 350 ps, 500 ps
+     - as the spine's ports in functional mode; 5,500 ps in shift mode, the
+       die's 5,000 ps and the spine
+
+The minimum delays are 0 ps, which with budgets counted from the mean arrival
+leaves hold to the skew between the levels. The budgets are written once here
+and rebudgeted once from flat timing.
+
+Clocks
+------
+
+``clk`` enters at the middle of the west edge. The top's tree runs a trunk
+along the spine to an H-tree that reaches the eight partition clock pins, each
+at the middle of its partition's spine edge, with equal wire. Inside a
+partition one register tree carries every flop and the 16 macro clock pins.
+The macro clock pins are taken off the tree while it is built and hung on it
+afterwards, so that they land with the lane flops (design review B5).
+
+The requirements allow 600 ps of insertion from the block's clock pin at both
+levels and 100 ps of skew across the hierarchy. The partition's tree came to
+288 ps mean at the slow corner (run r03). With about 200 ps from the die pin
+to a partition's clock pin, a partition's flops land near 490 ps, and the
+top's flops are delay-matched to that arrival, so the 100 ps of skew is shared
+as about 60 ps inside a partition and 40 ps between the levels.
+
+The block's partners are balanced to 600 ps. Integration gives the ``clk`` pin
+an offset of 600 ps less the block's mean insertion, which makes the port
+budgets, counted from the mean arrival, exact at the partners.
+
+Power and IR drop
+-----------------
+
+Partitions keep their grid to M6, with rails on M1 and M2, straps on M5 and
+M6 and supply pins on M6. The top's grid uses M8 and M9 over the whole die,
+joined down to the partitions' M6 pins and to its own straps in the spine.
+The requirements allow 3 % of static drop per rail over both levels, shared
+as 1 % inside a partition and 2 % at the top, since the drops add. The SRAM
+power is taken as 2 mW a macro.
+
+Hold
+----
+
+Hold buffers must stay under 10 % of the cell area. The macros' inputs need
+50 ps of hold at every corner, which takes about five buffers an input where
+the data comes straight from a flop, so the rows beside the macro pins are
+left free for them. The partition came to 8.9 % after its clock tree (run
+r03).
