@@ -317,7 +317,7 @@ Mutants
 The mutant check draws its mutants in one copy of each unit, so a feature
 is tested in every lane of every partition, in every slot and with every
 format. The table gives the survivors of the earlier bench and the run that
-now catches each.
+now catches each, numbered as in the default draw of the current RTL.
 
 .. list-table::
    :header-rows: 1
@@ -339,15 +339,15 @@ now catches each.
      - half-arrived flag toggle stuck at 0 in lanes 1 and 2
      - ``straddle``
      - straddles in every slot of every lane
-   * - top 13
+   * - top 12
      - ``sint`` inverted in the sign extension of the RGB10A2 w field
      - ``formats``
      - w of 2 and 3 with UINT and SINT in every lane
-   * - top 17
+   * - top 16
      - SNORM32 magnitude low-bits test stuck at 1 in lane 28
      - ``formats``
      - negative powers of two in every lane
-   * - top 15, 96
+   * - top 14, 97
      - reset and clear of the scheduler's age matrix ``older``
      - ``slots``
      - older waves in higher slots ready with younger ones
@@ -375,7 +375,7 @@ now catches each.
    * - top, control
      - 18 of 20
      - 19 of 20
-     - 101
+     - 102
 
 The following survivors change no output that the specification gives a
 meaning to, so no test can show them.
@@ -390,7 +390,7 @@ meaning to, so no test can show them.
   *o* + *j* >= 32. Those lie beyond the element's size and are not read by
   the conversion. Only a broadcast of another entry to a whole element,
   which the top never sends, would show it at the partition's ports.
-- ``!first_half`` stuck at 1 in the element buffer write enable (top 101).
+- ``!first_half`` stuck at 1 in the element buffer write enable (top 102).
   A first half is then also written to the element buffer. The second half
   is always written later, before the lane can be in a beat's mask, so the
   partial element reaches only ``wb_*_data`` of lanes whose mask bit is
