@@ -442,9 +442,9 @@ What is not checked
 - Unknown values, because Verilator has two states. The four-state Icarus
   run covers the outputs after reset.
 - Clock periods other than 0.943 ns and 4 ns.
-- The edge at which a wave's last request is sent. The coalescer closes a
-  wave's last entry in the same step as the next wave's first allocation,
-  so while the tracker refuses that allocation the last request is held,
-  although its lane list is final. The park reuse case returns entry 1
-  before entry 63 for this reason.
+- The edge at which a wave's last request is sent. The park reuse case
+  returns entry 1 just before entry 63 rather than last, because the
+  coalescer once held a wave's last request until the next wave's first
+  allocation, which a full tracker refuses. The coalescer now closes that
+  entry on its own in such a cycle, but the case keeps its order.
 - Sustained-stream phases other than the one that the workload run takes.

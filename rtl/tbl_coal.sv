@@ -296,11 +296,17 @@ module tbl_coal #(
   assign progress = !stall;
   assign beat_free = !beat_valid || (beat_done && progress);
 
+  // a wave's last entry is final once its last lane is taken, so it closes on
+  // its own while the next wave's first allocation waits for a tracker entry
+  logic close_alone;
+
+  assign close_alone = open_valid && open_final && !queue_valid && allocate && !al_ready;
+
   assign al_valid = allocate && progress;
-  assign cl_valid = closing && progress;
+  assign cl_valid = (closing && progress) || close_alone;
   assign cl_entry = open_entry;
   assign cl_slot = open_slot;
-  assign cl_mask = open_mask | close_add;
+  assign cl_mask = close_alone ? open_mask : (open_mask | close_add);
 
   assign ln_valid = progress && (taken_mask != 32'd0);
   assign ln_slot = beat_slot;
@@ -411,7 +417,7 @@ module tbl_coal #(
       queue_valid <= (queue_valid || (cl_valid && l1_req_valid)) && !l1_req_ready;
       rq_valid <= head_load;
       ev_request <= l1_req_valid && l1_req_ready;
-      we_valid <= progress && ((closing && open_final) || (!allocate && beat_done && beat_last));
+      we_valid <= (progress && ((closing && open_final) || (!allocate && beat_done && beat_last))) || close_alone;
     end
   end
 
