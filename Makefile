@@ -1,6 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
-NUM_CORES ?= 8
+NUM_CORES ?= 6
 
 # the platform bars every *xp* cell; the hold delay cells (HB*xp67) are freed here, because without them
 # hold repair on the shift paths ran out of buffers
