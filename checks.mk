@@ -3,11 +3,17 @@ SIGNOFF ?= signoff
 part_placed = $(call results,tbl_part)/3_place.odb
 top_synth = $(call results,tbl_top)/1_2_yosys.v
 
-.PHONY: test model signoff signoff-function early-part early-top own-checks
+.PHONY: test model signoff signoff-function early-part early-top own-checks floorplan-bad-case
 
 # the test command of CI: function checks at both levels, the partition through placement, early checks
-test: signoff-function ci early-part early-top check-floorplan-bad
+test: signoff-function ci early-part early-top floorplan-bad-case
 	scripts/xcheck_reset.sh
+
+# the bad floorplan must fail with the check's own faults, not because the database is missing
+floorplan-bad-case: tbl_part-place
+	$(call check_floorplan,tbl_part,3_place,APPLY=tests/cases/floorplan_bad.tcl) > build/floorplan_bad.log 2>&1; \
+	  status=$$?; cat build/floorplan_bad.log; \
+	  test $$status -ne 0 && grep -q "pin wb_data\[0\] is on the south edge" build/floorplan_bad.log
 
 signoff-function:
 	$(SIGNOFF) run signoff/tbl_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_part
@@ -16,7 +22,9 @@ signoff-function:
 early-part: tbl_part-place
 	$(SIGNOFF) run signoff/tbl_part.toml --early $(part_placed) --out build/signoff/early_part
 
-early-top: tbl_top-synth
+# the top's synthesis reads the partition's timing views
+early-top: tbl_part-views
+	$(MAKE) tbl_top-synth
 	$(SIGNOFF) run signoff/tbl_top.toml --early $(top_synth) --out build/signoff/early_top
 
 # protocol models, outside CI
