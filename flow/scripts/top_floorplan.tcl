@@ -53,12 +53,52 @@ foreach unit $units {
   set area($unit) 0.0
   set members($unit) {}
 }
+set owner {}
 foreach inst [$block getInsts] {
   if {[regexp {^(u_apb|u_cmd|u_agen|u_coal|u_trk)[./]} [$inst getName] -> unit]} {
-    set master [$inst getMaster]
-    set area($unit) [expr {$area($unit) + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
-    lappend members($unit) $inst
+    dict set owner [$inst getName] [list $inst $unit]
   }
+}
+
+# unnamed logic
+# Synthesis keeps the unit in the registers' names only, and a fence keeps every other cell out. Each
+# other cell joins the unit that most of its neighbours belong to, over a few passes; nets of more than
+# 16 pins (clock, reset, scan enable, broadcast) cast no vote.
+for {set pass 0} {$pass < 6} {incr pass} {
+  set found {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $owner $name] || [[$inst getMaster] getType] ne "CORE"} {
+      continue
+    }
+    set votes {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 16} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set other_name [[$other getInst] getName]
+        if {$other_name ne $name && [dict exists $owner $other_name]} {
+          dict incr votes [lindex [dict get $owner $other_name] 1]
+        }
+      }
+    }
+    if {[dict size $votes]} {
+      set best [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+      dict set found $name [list $inst $best]
+    }
+  }
+  if {![dict size $found]} {
+    break
+  }
+  set owner [dict merge $owner $found]
+}
+dict for {name entry} $owner {
+  lassign $entry inst unit
+  set master [$inst getMaster]
+  set area($unit) [expr {$area($unit) + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+  lappend members($unit) $inst
 }
 set total 0.0
 foreach unit $units {

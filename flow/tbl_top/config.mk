@@ -43,6 +43,7 @@ export MACRO_ROWS_HALO_X = 5.5
 export MACRO_ROWS_HALO_Y = 1
 export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/top_rows.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # placement
@@ -53,7 +54,9 @@ export ENABLE_DPO = 0
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 32
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/place_repair.tcl
+export PLACE_SETUP_MARGIN = 20
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
