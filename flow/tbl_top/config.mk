@@ -61,7 +61,9 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 # clock tree
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
+export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
+# the partition's own mean register insertion at slow and fast, from its clock tree report
+export PARTITION_INSERTION = 285 173
 export HOLD_SLACK_MARGIN = 6
 export SETUP_SLACK_MARGIN = 0
 
