@@ -8,7 +8,7 @@ DONT_USE = *x1p*_ASAP7* [A-GI-Z]*xp*_ASAP7* HAxp*_ASAP7* SDF* ICG* DFFHQx4*
 VIEWS_FROM ?= 4_cts
 
 ORFS_ARGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)' OR_SEED=7
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
   WORK_HOME=$(CURDIR)/build/$(1) $(ORFS_ARGS)
 results = build/$(1)/results/asap7/$(1)/base
 
