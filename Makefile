@@ -67,7 +67,7 @@ $(foreach s,$(STAGES),$(eval $(call stage_rules,tbl_top,$(s),$(if $(filter synth
 
 # partition views
 # one session a corner, so that the fast view gets the fast clock-to-output
-PART_VIEWS = build/views/tbl_part.lef build/views/tbl_part_slow.lib build/views/tbl_part_fast.lib
+PART_VIEWS = build/views/tbl_part.lef build/views/tbl_part_slow.lib build/views/tbl_part_typical.lib build/views/tbl_part_fast.lib
 
 views_stage = $(patsubst 3_place,place,$(patsubst 4_cts,cts,$(patsubst 5_1_grt,grt,$(patsubst 6_final,final,$(VIEWS_FROM)))))
 
@@ -79,8 +79,9 @@ build/stamps/tbl_part/views.inputs: FORCE build/stamps/tbl_part/$(views_stage).d
 
 build/stamps/tbl_part/views.done: build/stamps/tbl_part/views.inputs flow/scripts/write_views.tcl
 	@mkdir -p build/views
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  $(call orfs,tbl_part) run CORNERS=$$corner VIEWS_FROM=$(VIEWS_FROM) VIEWS_DIR=$(CURDIR)/build/views \
+	    TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib' \
 	    RUN_SCRIPT=$(CURDIR)/flow/scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	$(if $(filter 6_final,$(VIEWS_FROM)),cp $(call results,tbl_part)/6_final.gds build/views/tbl_part.gds)

@@ -14,7 +14,7 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 name = "tbl_part"
 lef = "build/views/tbl_part.lef"
 gds = "build/views/tbl_part.gds"
-lib = { slow = "build/views/tbl_part_slow.lib", fast = "build/views/tbl_part_fast.lib" }
+lib = { slow = "build/views/tbl_part_slow.lib", typical = "build/views/tbl_part_typical.lib", fast = "build/views/tbl_part_fast.lib" }
 
 [[mode]]
 name = "func"
