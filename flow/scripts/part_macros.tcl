@@ -34,6 +34,21 @@ set macro_h [ord::dbu_to_microns [$master getHeight]]
 set rows_below [expr {round(($core_h - 2 * $macro_h) / 2.0 / $row_h)}]
 set column_y [expr {$core_y + $rows_below * $row_h}]
 
+# pins on the M4 tracks
+# The macro is 28 um tall, a third of a track pitch off the 0.048 um M4 grid, so a macro stacked on
+# another had every pin between tracks and the router could not reach some of them (DRT-0255). Each
+# macro's y is rounded up so that its pin centres sit on tracks.
+set tech_m4 [[ord::get_db_tech] findLayer M4]
+lassign [[$block findTrackGrid $tech_m4] getGridY] track_y next_track_y
+set pitch [expr {$next_track_y - $track_y}]
+set pin_box [lindex [[lindex [[$master findMTerm {wdata_in[0]}] getMPins] 0] getGeometry] 0]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+proc on_track {y track_y pitch pin_y} {
+  set y [ord::microns_to_dbu $y]
+  set off [expr {($y + $pin_y - $track_y) % $pitch}]
+  return [ord::dbu_to_microns [expr {$off ? $y + $pitch - $off : $y}]]
+}
+
 foreach lane {0 1 2 3} {
   if {$lane % 2 == 0} {
     set x [expr {$boundary($lane) - $macro_w}]
@@ -45,6 +60,7 @@ foreach lane {0 1 2 3} {
   set y $column_y
   foreach half {lo hi} {
     set inst [dict get $park $lane $half]
+    set y [on_track $y $track_y $pitch $pin_y]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
     set y [expr {$y + $macro_h}]
