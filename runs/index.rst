@@ -72,9 +72,31 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      -
      -
 
+   * - r06
+     - partition, global route
+     - ``708641d``
+     - +0.13
+     - 0
+     - +6.02
+     - 0
+     - not run
+     - 32,752
+     - 5,465
+   * - r07
+     - top, placement
+     - ``8481a0c``
+     - -30.9
+     - -47.7
+     - +8.8
+     - not run
+     - not run
+     - 34,795
+     - 5,240
+
 The top's cell count and area in r01 include the eight partitions as
-instances, and its area counts their abstracts. r04 counts the top's own
-standard cells.
+instances, and its area counts their abstracts. r04 and r07 count the top's own
+standard cells. In r06 the cells and area are those after the clock tree.
 
 Records: :doc:`r01_first_synthesis`, :doc:`r02_partition_place`,
-:doc:`r03_partition_cts`, :doc:`r04_top_place`, :doc:`r05_mutants`.
+:doc:`r03_partition_cts`, :doc:`r04_top_place`, :doc:`r05_mutants`,
+:doc:`r06_partition_new_rtl`, :doc:`r07_top_place`.

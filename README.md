@@ -11,28 +11,29 @@ all) around a shared top (`tbl_top`).
 
 <img src="runs/pictures/tbl_top_place.png" width="480" alt="placed top: eight partitions in two rows around the spine">
 
-The picture is the placed top of run r04 (commit `992c3b8`).
+The picture is the placed top of run r07 (commit `8481a0c`).
 
 ## Status
 
 The design is **not signed off**. The specification, the protocol models,
-the RTL, the testbench and the constraints are written, and both levels are
-placed at full size on the planned floorplan. Routing, the full sign-off runs,
-flat timing and the hand-off views are open.
+the RTL, the testbench and the constraints are written, both levels are placed
+at full size on the planned floorplan within 5 % of the period, and the
+partition is through global routing with no overflow. Detailed routing, the
+full sign-off runs, flat timing and the hand-off views are open.
 
 | target (requirements) | limit | measured | run, commit |
 |---|---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition -7.4 ps placed, -33.1 ps after the clock tree; top -559.6 ps placed before the RTL fixes | r02, r03 `11d4c22`; r04 `992c3b8` |
+| core clock, setup at the slow corner | 0 ps | partition +45.9 ps placed, -18.1 ps after the clock tree, +0.13 ps at global route; top -30.9 ps placed | r06 `708641d`; r07 `8481a0c` |
 | sector to writeback, uncontended | 11 cycles | 8 (`bench_sector_latency`) | bench `latency` |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | bench `workload` |
 | sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | bench `workload` |
-| cells, partition / top | 44,000 / 36,000 | 31,626 / 25,772 at synthesis | r01 |
+| cells, partition / top | 44,000 / 36,000 | 32,752 after the clock tree / 34,795 placed | r06, r07 |
 | clock insertion from the clk pin | 600 ps | partition 288 ps mean at flops, 312 ps at macro clock pins (slow) | r03 |
 | skew across the hierarchy | 100 ps | partition alone 62 ps (slow); top not built | r03 |
-| hold buffers | under 10 % of cell area | partition 8.9 % | r03 |
-| SLVT cells | 35 % | 0 % | r03 |
-| partition utilization at the start | 52 % | 52 % | r02 |
-| channels between partitions | 12 um | 10 um | r04 |
+| hold buffers | under 10 % of cell area | partition 2.1 % | r06 |
+| SLVT cells | 35 % | 0 % (partition) | r03 |
+| partition utilization at the start | 52 % | 50.6 % | r06 |
+| channels between partitions | 12 um | 10 um | r07 |
 | static IR drop, partition / top | 1 % / 2 % | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | sign-off verdict, both levels | SIGNOFF PASS | not run whole; lock, design, bench, coverage and mutants pass at both levels | |
@@ -52,9 +53,9 @@ and mode, the flow through placement at both levels and through the clock tree
 in the partition, scan chains (four per partition, four at the top), and the
 own checks for reset, clock insertion, hold share and scan flush.
 
-Open: the top's placed timing after the RTL fixes of r04, the top's clock
-tree, routing at both levels, GDS and the hand-off views, the whole
-sign-off runs, flat timing with extracted parasitics, the rebudget of the
+Open: the top's clock tree (tried in r07, 648 ps from the clock pin to the
+partitions' registers against 600 ps), detailed routing at both levels, GDS and
+the hand-off views, the whole sign-off runs, flat timing with extracted parasitics, the rebudget of the
 partition ports, IR drop and RTL freeze. The sustained-stream latency of 11
 cycles that the plan claimed cannot be met by any schedule at one wave every
 16 cycles (design review R4). The specification states 14.
