@@ -3,10 +3,10 @@ SIGNOFF ?= signoff
 part_placed = $(call results,tbl_part)/3_place.odb
 top_synth = $(call results,tbl_top)/1_2_yosys.v
 
-.PHONY: test model signoff signoff-function early-part early-top own-checks floorplan-bad-case
+.PHONY: test model signoff signoff-function early-part early-top own-checks floorplan-bad-case flow-checks-bad-case
 
 # the test command of CI: function checks at both levels, the partition through placement, early checks
-test: signoff-function ci early-part early-top floorplan-bad-case
+test: signoff-function ci early-part early-top floorplan-bad-case flow-checks-bad-case
 	scripts/xcheck_reset.sh
 
 # the bad floorplan must fail with the check's own faults, not because the database is missing
@@ -14,6 +14,14 @@ floorplan-bad-case: tbl_part-place
 	$(call check_floorplan,tbl_part,3_place,APPLY=tests/cases/floorplan_bad.tcl) > build/floorplan_bad.log 2>&1; \
 	  status=$$?; cat build/floorplan_bad.log; \
 	  test $$status -ne 0 && grep -q "pin wb_data\[0\] is on the south edge" build/floorplan_bad.log
+
+# placement reports with an unconstrained endpoint, an unmatched constraint, an illegal macro and
+# an open supply pin, each of which the flow check must name
+flow-checks-bad-case:
+	mkdir -p build
+	! $(PYTHON) scripts/check_flow.py tests/cases/flow_checks_bad tbl_part > build/flow_checks_bad.log
+	cat build/flow_checks_bad.log
+	grep -q "4 flow check(s) failed" build/flow_checks_bad.log
 
 signoff-function:
 	$(SIGNOFF) run signoff/tbl_part.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_part
