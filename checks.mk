@@ -3,7 +3,7 @@ SIGNOFF ?= signoff
 part_placed = $(call results,tbl_part)/3_place.odb
 top_synth = $(call results,tbl_top)/1_2_yosys.v
 
-.PHONY: test model signoff signoff-function early-part early-top own-checks floorplan-bad-case flow-checks-bad-case
+.PHONY: picture test model signoff signoff-function early-part early-top own-checks floorplan-bad-case flow-checks-bad-case
 
 # the test command of CI: function checks at both levels, the partition through placement, early checks
 test: signoff-function ci early-part early-top floorplan-bad-case flow-checks-bad-case
@@ -58,3 +58,9 @@ own-checks: tbl_top-final
 	scripts/scan_shift.sh tbl_part $(part_final)
 	scripts/scan_shift.sh tbl_top $(top_final) $(part_final)
 	scripts/xcheck_reset.sh
+
+# layout pictures for the run records: make picture ODB=... NAME=tbl_part_place
+picture:
+	mkdir -p build/pictures
+	PICTURE_ODB=$(ODB) PICTURE_BOXES=build/pictures/$(NAME).boxes openroad -no_splash -exit -threads 1 scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(NAME).boxes runs/pictures/$(NAME).png $(if $(WIDTH),$(WIDTH),1000)
