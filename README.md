@@ -28,7 +28,7 @@ full sign-off runs, flat timing and the hand-off views are open.
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | bench `workload` |
 | sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | bench `workload` |
 | cells, partition / top | 44,000 / 36,000 | 32,752 after the clock tree / 34,795 placed | r06, r07 |
-| clock insertion from the clk pin | 600 ps | partition 288 ps mean at flops, 312 ps at macro clock pins (slow) | r03 |
+| clock insertion from the clk pin | 600 ps | partition alone 288 ps mean at flops, 312 ps at macro clock pins (slow); through the top's trial tree about 648 ps to the partitions' flops | r03, r07 |
 | skew across the hierarchy | 100 ps | partition alone 62 ps (slow); top not built | r03 |
 | hold buffers | under 10 % of cell area | partition 2.1 % | r06 |
 | SLVT cells | 35 % | 0 % (partition) | r03 |
