@@ -51,7 +51,7 @@ review table, two Murphi models of the tracker protocol, the full RTL
 runs at both levels, mutants and coverage at both levels, constraints by level
 and mode, the flow through placement at both levels and through the clock tree
 in the partition, scan chains (four per partition, four at the top), and the
-own checks for reset, clock insertion, hold share and scan flush.
+own checks for reset, clock insertion, hold share and scan flush. The test command took 15 minutes on a clean clone of commit `1866df4` and passed.
 
 Open: the top's clock tree (tried in r07, 648 ps from the clock pin to the
 partitions' registers against 600 ps), detailed routing at both levels, GDS and
@@ -64,7 +64,7 @@ cycles that the plan claimed cannot be met by any schedule at one wave every
 
 | command | what it does |
 |---|---|
-| `make test` | the CI run: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, the partition through global placement with its checks, the early constraint checks of both levels, the floorplan check's bad case and the four-state reset run |
+| `make -j2 test` | the test command, which `.ci/run` calls: sign-off function checks (lock, design, bench, coverage, mutants) at both levels, the partition through global placement with its checks, the early constraint checks of both levels, the floorplan check's bad case and the four-state reset run |
 | `make tbl_part-place`, `make tbl_top-place` and the other stages | the flow by level and stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `final`) |
 | `make model` | the Murphi protocol models (outside CI) |
 | `make signoff` | every level to GDS, then `signoff run` on both levels and the own checks |
