@@ -18,8 +18,10 @@ The picture is the placed top of run r07 (commit `8481a0c`).
 The design is **not signed off**. The specification, the protocol models,
 the RTL, the testbench and the constraints are written, both levels are placed
 at full size on the planned floorplan within 5 % of the period, and the
-partition is through global routing with no overflow. Detailed routing, the
-full sign-off runs, flat timing and the hand-off views are open.
+partition is through global routing with no overflow. The partition's
+detailed route was converging when this README was written (run r08).
+Routing to the end, the full sign-off runs, flat timing and the hand-off views
+are open.
 
 | target (requirements) | limit | measured | run, commit |
 |---|---|---|---|
@@ -35,7 +37,7 @@ full sign-off runs, flat timing and the hand-off views are open.
 | partition utilization at the start | 52 % | 50.6 % | r06 |
 | channels between partitions | 12 um | 10 um | r07 |
 | static IR drop, partition / top | 1 % / 2 % | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| DRC, LVS, antennas | clean | not reached; antenna check clean at global route, 2,228 router violations after two detailed-route iterations | r06, r08 |
 | sign-off verdict, both levels | SIGNOFF PASS | not run whole; lock, design, bench, coverage and mutants pass at both levels | |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
