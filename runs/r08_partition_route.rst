@@ -19,6 +19,9 @@ warning, so every macro pin has a track.
    * - 1
      - 2,228
      - 18 min
+   * - 2
+     - 1,786
+     - 14 min
 
 After iteration 0, most violations were end-of-line keep-outs and spacing on
 M2 and M3 around the dense lane logic:
@@ -33,7 +36,7 @@ M2 and M3 around the dense lane logic:
    eolKeepOut           0   4158      0    403      0    219      0     51
 
 After iteration 1 the count fell by a factor of six, with M2 end-of-line
-keep-outs (924) and M3 spacing (310) left. The route was still converging
-when this record was written, so fill, the final reports, GDS, DRC and the
+keep-outs (924) and M3 spacing (310) left, and iteration 2 brought it to
+1,786. The route was still converging, slowly, when this record was written, so fill, the final reports, GDS, DRC and the
 routed views are not reached here, and the DRC column of the run table stays
 empty for this run.

@@ -37,7 +37,7 @@ are open.
 | partition utilization at the start | 52 % | 50.6 % | r06 |
 | channels between partitions | 12 um | 10 um | r07 |
 | static IR drop, partition / top | 1 % / 2 % | not run | |
-| DRC, LVS, antennas | clean | not reached; antenna check clean at global route, 2,228 router violations after two detailed-route iterations | r06, r08 |
+| DRC, LVS, antennas | clean | not reached; antenna check clean at global route, 1,786 router violations after three detailed-route iterations | r06, r08 |
 | sign-off verdict, both levels | SIGNOFF PASS | not run whole; lock, design, bench, coverage and mutants pass at both levels | |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
