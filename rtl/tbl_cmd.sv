@@ -69,9 +69,15 @@ module tbl_cmd (
   logic [15:0] header_dest;
   logic [6:0]  header_format;
 
+  // The header's gate opens whenever the unit is ready for a header, with or
+  // without cmd_valid: cmd_valid is an input with 520 ps of its period used
+  // outside, and the gate's enable was among the top's worst input paths
+  // (-24.4 ps after its tree, r17). The ready of a header beat implies that
+  // the held header has been decoded (header_valid is low in that cycle), so
+  // an extra load writes a header that nothing reads.
   tbl_icg u_icg_header (
     .clk     (clk),
-    .en      (accept_header),
+    .en      (cmd_ready && (phase == 4'd0)),
     .scan_en (scan_en),
     .gclk    (header_gclk)
   );
@@ -227,9 +233,12 @@ module tbl_cmd (
     logic         entry_gclk;
     logic [127:0] entry_beat;
 
+    // the same for the index beats (-69.1 ps at these enables, r17): the ready
+    // of an index beat implies fewer than three held beats, so the entry at
+    // the write pointer holds no unread beat when an extra load writes it
     tbl_icg u_icg_index (
       .clk     (clk),
-      .en      (accept_index && (index_write == i[1:0])),
+      .en      (cmd_ready && (phase != 4'd0) && (index_write == i[1:0])),
       .scan_en (scan_en),
       .gclk    (entry_gclk)
     );

@@ -434,8 +434,14 @@ module tbl_trk (
     // register. In the same way the gate opens on any slot allocation while
     // this slot is free, which covers arm[s]: arm[s] comes out of the command
     // unit's lowest-free-slot encoder and was the next latest term (-127 ps
-    // after the top's tree in the main build of r16). In the extra cycles every
-    // register below holds its value.
+    // after the top's tree in the main build of r16).
+    //
+    // The counts and ready lanes are cleared whenever the gate opens on a free
+    // slot, not only on arming: arm[s] reached the clear of these 96 registers
+    // of every slot and was the top's worst path after its tree (-83.7 ps, 478
+    // endpoints, r17), while slot_busy is a register. A free slot has no lane
+    // due or ready (its last group took them) and gets no beat or broadcast,
+    // so its registers are already zero when the extra clears come.
     assign lanes_en = core_rst | (sa_valid & ~slot_busy[s]) | (ln_slot == 3'(s)) | seen_slot[s] | ready_any[s];
 
     tbl_icg u_lanes_gate (
@@ -446,7 +452,7 @@ module tbl_trk (
     );
 
     always_ff @(posedge lanes_clk) begin
-      if (core_rst || arm[s]) begin
+      if (core_rst || !slot_busy[s]) begin
         due_one <= 32'd0;
         due_two <= 32'd0;
         ready <= 32'd0;

@@ -79,8 +79,20 @@ export TNS_END_PERCENT = 5
 
 # routing
 export TNS_END_PERCENT = 5
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_layers.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
+# the repair on the global route's wires sees the clk input ports' minimum delays 60 ps lower (the
+# margin is taken off before the stage writes its constraints): in r16 the tree's fast-corner spread
+# moved the worst port path by 56.5 ps between the estimated and the extracted wires
+export TOP_PORT_HOLD_MARGIN = 60
+# the global route's slew repair works to 20 % under the limit (the hook sets SLEW_MARGIN for this stage
+# only): on r16's extracted wires 60 pins were over the 320 ps limit, by up to 42 %, that the repair on
+# the global route's wires had passed
+export TOP_GRT_SLEW_MARGIN = 20
+# in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
+# 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
+# the detailed router reaches such a pin on its own track, so the global route goes on with them
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # eco
