@@ -75,7 +75,9 @@ flat-timing-bad-case:
 	  test $$status -ne 0 && grep -q "^setup misses" build/flat_timing/bad.log && grep -q "^hold misses" build/flat_timing/bad.log
 
 # own scripts on the final databases: utilization and channels, insertion and skew, hold-buffer and SLVT
-# shares, scan flush
+# shares, scan flush. The clock report reads both levels' final netlists and the extracted parasitics that
+# the sign-off runs leave; read from a database alone it estimates the wires from placement, which put the
+# partition's flops 10 to 14 ps late (runs/r17)
 part_final = $(call results,tbl_part)/6_final.odb
 top_final = $(call results,tbl_top)/6_final.odb
 
@@ -83,7 +85,7 @@ own-checks: own-checks-part own-checks-top
 
 own-checks-part: tbl_part-final
 	$(call check_floorplan,tbl_part,6_final)
-	LEVEL=tbl_part ODB=$(part_final) openroad -exit -no_splash scripts/clock_report.tcl
+	LEVEL=tbl_part FLAT=1 openroad -exit -no_splash scripts/clock_report.tcl
 	ODB=$(part_final) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 openroad -exit -no_splash scripts/hold_share.tcl
 	scripts/scan_shift.sh tbl_part $(part_final)
 

@@ -192,6 +192,15 @@ if {[env_var_exists_and_non_empty ECO_HOLD_BY_VT]} {
 }
 
 global_route -start_incremental
+# With ECO_SWAPS_ONLY the eco adds no cell and resizes none: a detailed route in this session takes up
+# every guided net of the block (the partition's router made 414 violations out of 17 nets taken up, in
+# a trial on r15's routed database with the guides of every other signal net cleared), which at the top
+# is a second full route. What the swaps leave is reported here and left to the sign-off.
+if {[env_var_exists_and_non_empty ECO_SWAPS_ONLY]} {
+  utl::info FLW 989 [format "eco: swaps only; %d slew, %d capacitance violators and hold %.1f ps, setup %.1f ps left" \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] \
+    [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+} else {
 # With ECO_DRV_ONLY_VIOLATORS, slew and capacitance are repaired only where the limits are broken: the
 # margin alone added two buffers and their re-route in a partition eco with no violator
 set violators [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -211,6 +220,7 @@ if {[env_var_exists_and_non_empty ECO_SETUP_BY_VT]} {
 # swaps, buffers go only where hold is short of ECO_HOLD_BUFFER_MARGIN
 set buffer_margin [expr {[env_var_exists_and_non_empty ECO_HOLD_BUFFER_MARGIN] ? $::env(ECO_HOLD_BUFFER_MARGIN) : $::env(ECO_HOLD_MARGIN)}]
 repair_timing -hold -hold_margin $buffer_margin -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
+}
 
 # only new and changed cells move in legalization
 set changed {}

@@ -81,10 +81,12 @@ export TNS_END_PERCENT = 5
 export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
-# the repair on the global route's wires sees the clk input ports' minimum delays 60 ps lower (the
+# the repair on the global route's wires sees the clk input ports' minimum delays 20 ps lower (the
 # margin is taken off before the stage writes its constraints): in r16 the tree's fast-corner spread
-# moved the worst port path by 56.5 ps between the estimated and the extracted wires
-export TOP_PORT_HOLD_MARGIN = 60
+# moved the worst port path by 56.5 ps between the tree's estimated wires and the extracted ones. In
+# r18 the global route's own wires already showed -52 ps there, and a 60 ps margin put hold buffers on
+# 1,040 endpoints, whose cells the incremental route could not fit (GRT-0116)
+export TOP_PORT_HOLD_MARGIN = 20
 # the global route's slew repair works to 20 % under the limit (the hook sets SLEW_MARGIN for this stage
 # only): on r16's extracted wires 60 pins were over the 320 ps limit, by up to 42 %, that the repair on
 # the global route's wires had passed
@@ -107,6 +109,9 @@ export ECO_SETUP_MARGIN = 0
 export ECO_SETUP_REST_MARGIN = -1000
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_SETUP_MARGIN = 0
+# no cell added or resized: at the top a detailed route in the eco is a second full route (about 80
+# minutes, r16) whose convergence over the standing wires is not known; what the swaps leave is listed
+export ECO_SWAPS_ONLY = 1
 # as in the partition: hold first by threshold swaps, which keep every wire, buffers only where hold is
 # still negative, slew and capacitance only where a limit is broken
 export ECO_HOLD_BY_VT = 1
