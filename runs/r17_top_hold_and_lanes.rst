@@ -146,9 +146,9 @@ A detailed route over a routed block
 On r15's routed partition, 17 signal nets had their wires taken up and the
 guides of every other signal net were cleared before ``detailed_route``:
 the router still worked over the whole block (583 violations after its first
-pass, 560 after the second; the clock nets kept their guides). The top's eco
+pass, 560 after the second, and its third had not ended after 40 minutes at
+4 threads, when it was stopped; the clock nets kept their guides). The top's eco
 therefore makes threshold swaps only (``ECO_SWAPS_ONLY``) and adds or
 resizes no cell, and what the swaps leave goes to the sign-off.
 
-Not done in this run: no route of r17's tree; the DRT trial was not run to
-its end when this record was written.
+Not done in this run: no route of r17's tree.

@@ -193,7 +193,7 @@ if {[env_var_exists_and_non_empty ECO_HOLD_BY_VT]} {
 
 global_route -start_incremental
 # With ECO_SWAPS_ONLY the eco adds no cell and resizes none: a detailed route in this session takes up
-# every guided net of the block (the partition's router made 414 violations out of 17 nets taken up, in
+# every guided net of the block (the partition's router made 583 violations out of 17 nets taken up, in
 # a trial on r15's routed database with the guides of every other signal net cleared), which at the top
 # is a second full route. What the swaps leave is reported here and left to the sign-off.
 if {[env_var_exists_and_non_empty ECO_SWAPS_ONLY]} {
