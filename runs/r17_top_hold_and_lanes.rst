@@ -5,7 +5,7 @@ Three things were read in this run: the routed top of r16 (its router's
 database and its extracted wires, before any eco), the top rebuilt to its
 clock tree on the RTL of ``b1dab60`` (the field gates' change after r16), and
 the partition's own clock report on its extracted wires. What they showed led
-to the RTL and flow changes of ``2d5a773``, which r18 takes through the flow.
+to the RTL changes of ``2d5a773``, which r18 takes through the flow.
 
 Hold on r16's extracted wires
 -----------------------------
@@ -30,23 +30,22 @@ tree that is balanced at the slow one; the port paths, whose budget is fixed
 to one register, carry all of that spread.
 
 After the tree, hold on the estimated wires was +4.8 ps, so the port paths
-lost 56.5 ps between the estimated and the extracted wires. The top's global
-route stage now repairs hold with the clk input ports' minimum delays lower
-by a margin (60 ps in the first attempt of r18, 20 ps after it) (``TOP_PORT_HOLD_MARGIN``, ``flow/scripts/port_hold_margin.tcl``), and
-sets them back before it writes its constraints, so that no later stage and
-no sign-off sees the margin. The re-set was checked in a session on r16's
-clock tree database: the worst ``ret_data[247]`` path went from +11.07 ps to
--48.93 ps with the margin and back to +11.07 ps after it, and the constraints
-written after it have the same input delays as before. A first attempt at
-setting them back with ``-add_delay`` left the lower value in place (OpenSTA
-keeps the lower of two minimum delays); the values are now replaced.
+lost 56.5 ps between the estimated and the extracted wires. A flow-only
+margin on the clk input ports' minimum delays for the global route stage's
+hold repair was written from this (set back before the stage writes its
+constraints, which was checked in a session on r16's clock tree database:
+the worst ``ret_data[247]`` path went from +11.07 ps to -48.93 ps with a
+60 ps margin and back to +11.07 ps after it; setting it back with
+``-add_delay`` left the lower value in place, since OpenSTA keeps the lower
+of two minimum delays). r18 tried it and took it out again: the global route
+stage's incremental route could not fit the hold buffers (runs/r18).
 
 The same database has 79 pins over the 320 ps slew limit (up to 453.9 ps),
 mostly at the inputs of placement buffers on long nets, 13 of them at the
 inputs of clock buffers (up to 353.0 ps), which the repair on the global
-route's wires had passed (the r16 eco's log). The global route's repair now works to 20 % under
-the limit (``TOP_GRT_SLEW_MARGIN``). The clock leaf inputs are not reached by
-that repair.
+route's wires had passed (the r16 eco's log). A 20 % slew margin for the global route stage's
+repair was tried in r18 and went with that stage's repair (runs/r18). The
+clock leaf inputs are not reached by that repair in any case.
 
 The tree on the field-gate RTL
 ------------------------------
@@ -100,7 +99,7 @@ iterations did not clear, in three gcells, each holding a partition
 ``u_part7/scan_in[0]`` and ``[1]``). The partition's blockages leave such a
 gcell no capacity at all; the detailed router reaches the pins on their own
 tracks. The global route now goes on with such overflow
-(``-allow_congestion``), and r18 reads the router's result there.
+(``-allow_congestion``).
 
 The partition's clock report on extracted wires
 -----------------------------------------------

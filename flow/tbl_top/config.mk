@@ -81,16 +81,11 @@ export TNS_END_PERCENT = 5
 export TNS_END_PERCENT = 5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/top_grt_post.tcl
-# the repair on the global route's wires sees the clk input ports' minimum delays 20 ps lower (the
-# margin is taken off before the stage writes its constraints): in r16 the tree's fast-corner spread
-# moved the worst port path by 56.5 ps between the tree's estimated wires and the extracted ones. In
-# r18 the global route's own wires already showed -52 ps there, and a 60 ps margin put hold buffers on
-# 1,040 endpoints, whose cells the incremental route could not fit (GRT-0116)
-export TOP_PORT_HOLD_MARGIN = 20
-# the global route's slew repair works to 20 % under the limit (the hook sets SLEW_MARGIN for this stage
-# only): on r16's extracted wires 60 pins were over the 320 ps limit, by up to 42 %, that the repair on
-# the global route's wires had passed
-export TOP_GRT_SLEW_MARGIN = 20
+# no repair on the global route's wires: in r18 its incremental route ended in congestion three times
+# (GRT-0116, and EST-0005 when allowed), after hold buffers on 1,040 and then 897 endpoints and at
+# last after setup moves alone, with 2 overflows beside the tracker's entry gates; the route stage takes
+# the clock tree stage's repair as it stands
+export SKIP_INCREMENTAL_REPAIR = 1
 # in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
 # the detailed router reaches such a pin on its own track, so the global route goes on with them
