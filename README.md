@@ -9,48 +9,54 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as eight copies of one four-lane
 partition (`tbl_part`, 64 two-port `fakeregfile_64x64` park-buffer macros in
 all) around a shared top (`tbl_top`).
 
-<img src="runs/pictures/tbl_part_final_r15.png" width="360" alt="routed partition: two columns of park buffers among the lane logic">
+<img src="runs/pictures/tbl_top_final_r18.png" width="420" alt="the whole block: eight partitions in two rows of four around the top's spine">
 
-The picture is the routed and signed-off partition of run r15 (flow of commit
-`7611b7a`). The top after its clock tree on the taller spine is in runs/r16.
+The picture is the whole block after its first pass to GDS (run r18, flow of
+commit `1898113`): the eight partitions (blue) around the top's spine with
+its registers (red), logic (green) and buffers (yellow). The signed-off
+partition alone is in runs/r15.
 
 ## Status
 
 The design is **not signed off**. The partition is: its whole sign-off run
 on the final database gives **SIGNOFF PASS tbl_part** (r15, 27 checks pass,
-setup +10.3 ps, hold +5.1 ps, IR drop 0.66 %), after an eco that repairs
-setup and hold by threshold swaps alone and so leaves every wire of the route
-stage. The top has been rebuilt on those partition views with a new clock
-tree (r16): the partition clock pins are reached at 260.5 ps and the top's
-registers at 511 to 572 ps, so the insertion limit is met at its clock tree
-on estimated wires, its global route ends with no overflow, and its
-detailed route converged to 0 violations. On the routed top's extracted
-wires setup misses by 138.6 ps and hold by 51.7 ps; the eco's threshold swaps
-took setup to -82.0 ps, and the rest of the eco, the top's GDS, the assembled
-GDS, its whole sign-off run and flat timing on routed databases are not done
-(see Open). RTL freeze is not
-declared.
+setup +10.3 ps, hold +5.1 ps, IR drop 0.66 %). The top has made its first
+pass through every stage to GDS and the assembled GDS on those partition
+views (r18, RTL of `2d5a773`), and its whole sign-off run gives **SIGNOFF
+FAIL tbl_top** (20 checks pass, among them lvs, routing, parasitics,
+equivalence, gate-level simulation, bench, coverage and mutants). What
+fails: setup -176.7 ps and hold -50.0 ps (fast corner), 470 pins over the
+slew limit, clock slew and port-register skew over their bars, static IR
+drop 8.2 %, 821 DRC markers of one M4 width rule, the RTL-to-netlist
+comparison, and the levels check (the partition's PASS predates the top's
+last RTL change). Three more failures of that run (unread APB write data,
+the APB bridge's crossings, scan chain 35 timed on clk) were mended in the
+constraints and the sign-off configuration (`4501c5a`) and pass on the same
+layout. Every open failure has a row in `signoff/pending`. The top's global
+route stage runs no repair (its incremental route ended in congestion three
+times), which left the long nets unrepaired and most of the setup loss. RTL
+freeze is **declared** at commit `2d5a773` (runs/r18).
 
 Figures are from the runs named in each row: r15 (commit `7611b7a`) for the
-partition and r16 (commit `7611b7a`, main build) for the top.
+partition and r18 (RTL `2d5a773`, flow `1898113`, main build) for the top.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +10.3 ps (sign-off, extracted, every mode); top -138.6 ps routed (extracted, before its eco), -82.0 ps after the eco's threshold swaps | r15; r16 |
-| hold | 0 ps | partition +5.1 ps (sign-off, fast corner; +28.0 ps slow); top -51.7 ps routed (extracted, before its eco's hold buffers) | r15; r16 |
-| sector to writeback, uncontended | 11 cycles | 8 (`bench_sector_latency`) | r15 bench |
-| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r15 bench |
-| sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | r15 bench |
-| cells, partition / top | 44,000 / 36,000 | 33,055 placed and routed (29,858 synthesized) / 34,573 at global route (and 2,744 taps) | r15; r16 |
-| clock insertion from the die's clk pin | 600 ps | partition alone: sign-off mean 270.5 ps (slow); the own clock report on the routed partition gives 275 to 340 ps at flops and 323 to 350 ps at park-buffer pins; top (r16, estimated): partition clk pins 260.5 ps, top registers 511 to 572 ps, so partition flops at about 535 to 600 ps and park buffers at up to 611 ps on the routed partition's figures | r15; r16 |
-| skew across the hierarchy | 100 ps | partition alone 60.2 ps (sign-off; 75.1 ps in the own report); across both levels about 100 ps on the routed partition's figures, not yet measured on a routed top | r15; r16 |
+| core clock, setup at the slow corner | 0 ps | partition +10.3 ps (sign-off, every mode); top -176.7 ps (sign-off, 212 endpoints, TNS -7.7 ns) | r15; r18 |
+| hold | 0 ps | partition +5.1 ps (sign-off, fast; +28.0 ps slow); top -50.0 ps (sign-off, fast, 142 endpoints, input ports into the tracker's broadcast registers) | r15; r18 |
+| sector to writeback, uncontended | 11 cycles | 8 (`bench_sector_latency`) | r18 bench |
+| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r18 bench |
+| sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | r18 bench |
+| cells, partition / top | 44,000 / 36,000 | 33,055 / 27,897 synthesized, and the sign-off's size check passes on the final netlist | r15; r18 |
+| clock insertion from the die's clk pin | 600 ps | partition alone: flops 264.5 to 326.3 ps, park-buffer pins 310.5 to 334.6 ps (own report, extracted wires, slow); top after its tree: partition clk pins 260.6 ps, top registers 504.8 to 563.4 ps (estimated wires); across both levels on routed wires: see the own check of the top in r18 | r17; r18 |
+| skew across the hierarchy | 100 ps | partition alone 70.1 ps (own report, extracted, slow); top: see r18 | r17; r18 |
 | hold buffers | under 10 % of cell area | partition 2.42 % | r15 |
 | SLVT cells | 35 % | 0 % (partition) | r15 |
 | partition utilization | 52 % at the start | 56.1 % routed | r15 |
 | channels between partitions | 12 um | 10 um | r07 |
-| static IR drop, partition / top | 1 % / 2 % | partition 0.66 % VDD, 0.44 % VSS (estimate); top not run | r15 |
-| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass in the sign-off (the kit has no antenna rules); top: its detailed route ends with 0 router violations, sign-off checks not run | r15; r16 |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; top not run whole | r15 |
+| static IR drop, partition / top | 1 % / 2 % | partition 0.66 % VDD, 0.44 % VSS; top 8.2 % VDD, 7.9 % VSS, worst inside partition copies (estimates) | r15; r18 |
+| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc 821 markers of M4.W.3 (314 of 1,568 windows drawn) | r15; r18 |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; **top SIGNOFF FAIL** | r15; r18 |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -62,41 +68,41 @@ the requirements assume 2 mW a macro.
 
 Closed: the interface specification and the implementation plan, the design
 review table, two Murphi models of the tracker protocol, the full RTL
-(LANES_PER_CYCLE = 2, chosen in r01), the self-checking testbench with its
-runs at both levels, mutants and coverage at both levels, constraints by
-level and mode, the one rebudget of the partition ports (r12), scan chains
-(four per partition, four at the top), **the partition through every stage
-to its whole sign-off run with SIGNOFF PASS (r15)**, its views (LEF, GDS,
-Liberty at slow, typical and fast, one session a corner), and the own checks
-on the final partition: floorplan and channels, clock report, hold share,
-SLVT share and scan flush (r15), and the four-state reset run. The test
-command took 18.7 minutes on a clean clone of commit `b1dab60` and passed.
+(LANES_PER_CYCLE = 2, chosen in r01), **RTL freeze at `2d5a773`**, the
+self-checking testbench with its runs at both levels, mutants and coverage
+at both levels, constraints by level and mode (scan chain 35, the APB
+registers' chain, timed on pclk), the one rebudget of the partition ports
+(r12), scan chains (four per partition, four at the top), **the partition
+through every stage to its whole sign-off run with SIGNOFF PASS (r15)**, its
+views (LEF, GDS, Liberty at slow, typical and fast, one session a corner),
+the own checks on the final partition, the four-state reset run, and **the
+top's first pass to GDS and the assembled GDS with its whole sign-off run
+(r18)**. The test command took 17.9 minutes on a clean clone of commit
+`7d117cd` and passed.
 
-Open:
+Open (each with its row in `signoff/pending`):
 
-- The top's eco (hold buffers and their re-route), GDS, the assembled GDS,
-  its whole sign-off run, the own checks on its final database and the
-  hand-off (r16 routed the top to 0 router violations and started the eco).
-- The top's timing: setup -138.6 ps and hold -51.7 ps on the routed top's
-  extracted wires; -131.0 ps and 734 failing endpoints after its tree (585 in
-  the tracker). Three RTL changes to the tracker's gate enables were made from
-  the trials' and the main build's paths (r16; the last, to the field gates,
-  has not been through the flow); the tracker's deep paths remain, so RTL
-  freeze is not declared.
-- Insertion and skew across the hierarchy on routed databases: the own
-  clock report of the routed partition gives a mean of 306 ps at its flops
-  (the sign-off's figure is 270.5 ps) and 350 ps at its latest park-buffer
-  pin, which with the top's 260.5 ps would pass 600 ps by about 11 ps; the
-  top's matching still uses the clock-tree figure of 282 ps. The two
-  measurements' difference is not explained yet.
-- Flat timing on routed databases, in every mode and corner.
+- Top timing: setup -176.7 ps and hold -50.0 ps. The global route stage's
+  repair must come back (its incremental route ended in congestion, r18),
+  and the top's tree is balanced at the slow corner only, so its wire-heavy
+  leaf stages are late at the fast one and the port paths carry the spread
+  (r17). The eco makes threshold swaps only, since a detailed route in the
+  eco works over the whole block (r17).
+- Top electrical and clocks: 470 pins over the 320 ps slew limit, clock slew
+  at the tracker's entry registers (86 ps at the typical corner against 60),
+  port-register skew (up to 66.9 ps against 47.2), and two scan ports with
+  no buffer.
+- Top IR drop 8.2 % against 2 % (worst inside partition copies), and 821
+  DRC markers of M4.W.3 in the top's own layout.
+- The partition's whole sign-off run is to be repeated on the present files
+  (the levels check).
+- The sign-off's RTL-to-netlist comparison at the top (1,104 registers and
+  9 outputs differ; 160 RTL registers and 98 netlist registers without a
+  partner), not yet read.
+- Flat timing and the own checks on the routed top (r18 records what ran).
 - The sustained-stream latency of 11 cycles that the plan claimed cannot be
   met by any schedule at one wave every 16 cycles (design review R4). The
   specification states 14.
-- The partition's eco can now repair only by threshold swaps without a
-  re-route: an eco that adds cells routes their nets again, and in this
-  database the router then took up the guided nets of the whole block and did
-  not converge (r15), a cause that is not fixed.
 
 ## Use
 
