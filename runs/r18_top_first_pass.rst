@@ -182,3 +182,49 @@ sign-off's RTL-to-netlist comparison (above) may be one.
 
 .. image:: pictures/tbl_top_final_r18.png
    :width: 700
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on both levels' final netlists with the
+extracted parasitics of the top and of every partition copy (one session a
+mode and corner, the constraints of ``4501c5a``):
+
+.. list-table:: Flat timing (ps)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - setup endpoints
+     - hold WNS
+     - hold endpoints
+   * - func, slow
+     - -286.2
+     - 713
+     - -21.8
+     - 5
+   * - func, fast
+     - +57.9
+     - 0
+     - -66.7
+     - 219
+   * - shift, slow
+     - +809.6
+     - 0
+     - +22.6
+     - 0
+   * - shift, fast
+     - +877.9
+     - 0
+     - -65.1
+     - 178
+
+The worst setup path is the broadcast data from ``u_trk.bc_data[237]`` into
+``u_part0/bc_data_q[237]``, 110 ps worse than the sign-off's -176.7 ps at
+the same partition pin through the partition's timing view; the difference
+was not read. Each run also failed the script's own parasitics check on
+3,774 drivers: 3,749 clock-tree dummy loads (``clkload*``), whose outputs
+drive nothing, and the 25 unread ``apb_pwdata`` ports. The check counts
+drivers without any load and so fails a correct database; it is listed to be
+mended. The partition's port budgets were not rebudgeted again from these
+figures (the one rebudget was r12).
