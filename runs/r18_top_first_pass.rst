@@ -228,3 +228,13 @@ drive nothing, and the 25 unread ``apb_pwdata`` ports. The check counts
 drivers without any load and so fails a correct database; it is listed to be
 mended. The partition's port budgets were not rebudgeted again from these
 figures (the one rebudget was r12).
+
+Own checks on the final top
+---------------------------
+
+Run directly on the r18 databases: the floorplan and channel check passes
+(``scripts/check_floorplan.tcl``). The flat clock report across both levels
+(``LEVEL=tbl_top FLAT=1 scripts/clock_report.tcl``, one thread) had not
+finished after 23 minutes when the work stopped, so insertion and skew
+across the hierarchy on routed wires are not measured; the hold-buffer share
+and the scan flush of the final top were not run.

@@ -48,8 +48,8 @@ partition and r18 (RTL `2d5a773`, flow `1898113`, main build) for the top.
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r18 bench |
 | sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | r18 bench |
 | cells, partition / top | 44,000 / 36,000 | 33,055 / 27,897 synthesized, and the sign-off's size check passes on the final netlist | r15; r18 |
-| clock insertion from the die's clk pin | 600 ps | partition alone: flops 264.5 to 326.3 ps, park-buffer pins 310.5 to 334.6 ps (own report, extracted wires, slow); top after its tree: partition clk pins 260.6 ps, top registers 504.8 to 563.4 ps (estimated wires); across both levels on routed wires: see the own check of the top in r18 | r17; r18 |
-| skew across the hierarchy | 100 ps | partition alone 70.1 ps (own report, extracted, slow); top: see r18 | r17; r18 |
+| clock insertion from the die's clk pin | 600 ps | partition alone: flops 264.5 to 326.3 ps, park-buffer pins 310.5 to 334.6 ps (own report, extracted wires, slow); top after its tree: partition clk pins 260.6 ps, top registers 504.8 to 563.4 ps (estimated wires); across both levels on routed wires not measured (the flat clock report did not finish) | r17; r18 |
+| skew across the hierarchy | 100 ps | partition alone 70.1 ps (own report, extracted, slow); across both levels not measured on routed wires | r17; r18 |
 | hold buffers | under 10 % of cell area | partition 2.42 % | r15 |
 | SLVT cells | 35 % | 0 % (partition) | r15 |
 | partition utilization | 52 % at the start | 56.1 % routed | r15 |
@@ -99,7 +99,9 @@ Open (each with its row in `signoff/pending`):
 - The sign-off's RTL-to-netlist comparison at the top (1,104 registers and
   9 outputs differ; 160 RTL registers and 98 netlist registers without a
   partner), not yet read.
-- Flat timing and the own checks on the routed top (r18 records what ran).
+- Flat timing on the routed top fails (func slow setup -286.2 ps, fast-corner
+  hold -66.7 ps); the own clock report, hold share and scan flush of the
+  final top did not finish or were not run (r18).
 - The sustained-stream latency of 11 cycles that the plan claimed cannot be
   met by any schedule at one wave every 16 cycles (design review R4). The
   specification states 14.
