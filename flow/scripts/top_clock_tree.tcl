@@ -511,6 +511,138 @@ for {set round 0} {$round < 3} {incr round} {
   }
 }
 
+# feed nets
+# Every leaf copy above hangs on its leaf buffer's input net, so one feed net of the tree builder's can
+# gather many leaf buffers spread over half the block. In r20 clknet_2_3__leaf_clk_regs carried 46 of
+# them over 221 um from one BUFx8: 396 to 448 ps of slew at their inputs on the routed wires (slow
+# corner), 113 ps of wire delay to the farthest, and its registers, the tracker's broadcast data among
+# them, up to 60 ps after the port registers' mean at the fast corner. A feed net (one with buffers among
+# its loads) that has more than TOP_FEED_FANOUT loads, or more than TOP_FEED_SLEW ps of slew at a load
+# (slow corner, placement wires), gets a level of buffers: its loads in runs along its longer side, at
+# most TOP_FEED_FANOUT a run and TOP_FEED_RUN um long, each run on a BUFx12f placed among it and fed
+# from the net, whose own driver becomes a BUFx16f. Every load of the net gets the same one buffer, so
+# the balance among them holds; the leaf steps below even out the rest. A net whose loads would each
+# get a buffer of their own is left alone.
+proc feed_nets {net} {
+  set found {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      incr buffers
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend found {*}[feed_nets $output]
+      }
+    }
+  }
+  if {$buffers} {
+    lappend found $net
+  }
+  return $found
+}
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} {
+      continue
+    }
+    set slew [sta::time_ui_sta [get_property $pin slew_max]]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+set feed_fanout $::env(TOP_FEED_FANOUT)
+set feed_slew [expr {$::env(TOP_FEED_SLEW) * 1e-12}]
+set feed_run [ord::microns_to_dbu $::env(TOP_FEED_RUN)]
+set feed_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set feed_roots [list $register_net]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output ne "NULL"} {
+      lappend feed_roots $output
+    }
+  }
+}
+estimate_parasitics -placement
+set fed 0
+set feed_buffers 0
+foreach root $feed_roots {
+  foreach net [feed_nets $root] {
+    set driver NULL
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm $x $y]
+      }
+    }
+    if {$driver eq "NULL" || [llength $loads] < 2} {
+      continue
+    }
+    set slew [worst_load_slew $net]
+    if {[llength $loads] <= $feed_fanout && $slew <= $feed_slew} {
+      continue
+    }
+    set xs [lmap load $loads {lindex $load 1}]
+    set ys [lmap load $loads {lindex $load 2}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set runs {}
+    set run {}
+    foreach load [lsort -integer -index $axis $loads] {
+      if {[llength $run] && ([llength $run] >= $feed_fanout ||
+          [lindex $load $axis] - [lindex $run 0 $axis] > $feed_run)} {
+        lappend runs $run
+        set run {}
+      }
+      lappend run $load
+    }
+    lappend runs $run
+    # a run of one load apiece only adds a stage (the register root's net, four loads over the spine)
+    if {[llength $runs] == [llength $loads]} {
+      continue
+    }
+    foreach run $runs {
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach load $run {
+        set sum_x [expr {$sum_x + [lindex $load 1]}]
+        set sum_y [expr {$sum_y + [lindex $load 2]}]
+      }
+      foreach load $run {
+        [lindex $load 0] disconnect
+      }
+      set output [add_buffer $feed_master [ord::dbu_to_microns [expr {int($sum_x / [llength $run])}]] \
+        [ord::dbu_to_microns [expr {int($sum_y / [llength $run])}]] $net]
+      foreach load $run {
+        [lindex $load 0] connect $output
+      }
+      incr feed_buffers
+    }
+    if {[string match BUF* [[$driver getMaster] getName]]} {
+      $driver swapMaster $tree_master
+    }
+    utl::info FLW 984 [format "feed net %s: %d loads, %.1f ps of slew, on %d buffers" [$net getName] \
+      [llength $loads] [expr {$slew * 1e12}] [llength $runs]]
+    incr fed
+  }
+}
+utl::info FLW 985 "$fed feed nets on $feed_buffers buffers of their own"
+
 # leaf target
 # the 90th percentile of the leaf nets' register arrivals, as it stands after the roots are balanced
 set leaves [leaf_arrivals]

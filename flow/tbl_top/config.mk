@@ -75,6 +75,11 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_AS
 # wide leaves split in the post-tree script, by their registers' span and their slew on placement wires
 export TOP_LEAF_SPAN = 40
 export TOP_LEAF_SLEW = 55
+# feed nets with more loads than this, or more slew at a load (ps, slow corner, placement wires), get a
+# level of buffers over runs of their loads at most TOP_FEED_RUN um long (r20: 46 leaf buffers on one BUFx8)
+export TOP_FEED_FANOUT = 16
+export TOP_FEED_SLEW = 60
+export TOP_FEED_RUN = 40
 # hold is repaired on the global route's wires only: on placement wires the tree's repair put hold
 # buffers of up to 155 ps on the tracker's setup paths (ws_mask at -98.9 ps in the r19 tree trial)
 export HOLD_SLACK_MARGIN = -1000
@@ -89,7 +94,9 @@ export TNS_END_PERCENT = 5
 # wires, and hold repair once more after the repair's cells are routed
 export TOP_GLOBAL_ROUTE = $(FLOW_SCRIPTS)/top_global_route.tcl
 export TOP_RESISTANCE_AWARE = 1
-export TOP_GRT_SLEW_MARGIN = 10
+# r20's routed extraction left 25 data pins over the 320 ps limit (wb_n_comp[1] 427 ps, the
+# l1_req_ready wire 356 ps) after this stage's repair with a 10 % margin on its own wires
+export TOP_GRT_SLEW_MARGIN = 25
 export TOP_GRT_HOLD_MARGIN = 6
 # in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
