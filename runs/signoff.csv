@@ -17,16 +17,16 @@ tbl_part,wire_length_um,243510
 tbl_top,bench_sector_latency,8
 tbl_top,bench_stream_latency,12
 tbl_top,bench_wave_cycles,16
-tbl_top,cell_area_um2,5870.59
+tbl_top,cell_area_um2,5806.08
 tbl_top,core_area_um2,151095
 tbl_top,die_area_um2,152904
 tbl_top,excepted_endpoints,732
 tbl_top,exceptions,14
-tbl_top,hold_slack_ns,-0.040933
+tbl_top,hold_slack_ns,-0.000966
 tbl_top,max_delays_ns,0.943
 tbl_top,period_ns,0.943
-tbl_top,power_mw,573.061
-tbl_top,setup_slack_ns,-0.080336
+tbl_top,power_mw,572.748
+tbl_top,setup_slack_ns,-0.07262
 tbl_top,synth_cells,27830
 tbl_top,timed_endpoints,35162
-tbl_top,wire_length_um,670944
+tbl_top,wire_length_um,654230
