@@ -54,8 +54,9 @@ Changes
 Clock tree
 ----------
 
-A trial of the new step on r20's placement (own build folder, same
-settings) ended the tree stage at setup -78.1 ps (TNS -4.1 ns) and hold
+A trial of the new step on r20's placement (own build folder, without the
+rule that leaves alone a net whose loads would each get a buffer; it had
+put each of the register root's four loads on a buffer of its own) ended the tree stage at setup -78.1 ps (TNS -4.1 ns) and hold
 -44.8 ps, against r20's -136.1 ps (-11.9 ns) and -66.4 ps. In the main
 build the step split 77 feed nets onto 168 buffers. Among them were
 ``clknet_2_3__leaf_clk_regs`` (46 loads, 381 ps of slew on placement wires,
