@@ -36,6 +36,11 @@ eco_before = cd $(call results,$(1)) && \
 eco_steps = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract && \
   $(call orfs,$(1),$(cores_eco)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 final_steps = do-finish do-gds
+# the top's eco ends with threshold swaps to SLVT; only that step and the top's final stage read the SLVT
+# layout and libraries (TOP_LATE_VT, flow/tbl_top/config.mk)
+tbl_top_eco_steps = $(eco_steps) && \
+  $(call orfs,tbl_top,$(cores_eco)) TOP_LATE_VT=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+tbl_top_final_steps = TOP_LATE_VT=1 $(final_steps)
 
 synth_output = 1_2_yosys.v
 floorplan_output = 2_floorplan.odb

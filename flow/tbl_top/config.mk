@@ -106,7 +106,7 @@ export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # eco
 # slew, capacitance, setup and hold repaired on the routed block against its extracted wires
-export ECO_SCRIPTS = $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl
+export ECO_SCRIPTS = $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_vt.tcl
 export ECO_SLEW_MARGIN = 10
 # the top's setup misses come from gate enables and the tracker's deep logic, which no eco closes; threshold
 # swaps, which keep every wire, take what they can to 0 ps, and no other setup move is made (a margin of
@@ -124,8 +124,23 @@ export ECO_SWAPS_ONLY = 1
 export ECO_HOLD_BY_VT = 1
 export ECO_HOLD_BUFFER_MARGIN = 0
 export ECO_DRV_ONLY_VIOLATORS = 1
+# The eco ends with threshold swaps with SLVT among the flavours (flow/scripts/eco_vt.tcl), which keep
+# every wire: capture registers under the hold margin to regular threshold, then every cell on the paths
+# under this setup margin (ps) one threshold faster, then the drivers of pins within ECO_SLEW_MARGIN of the
+# slew limit. The SLVT layout and libraries are read only where the Makefile sets TOP_LATE_VT, in that
+# step and the final stage, so that no earlier stage chooses an SLVT cell. SLVT may be up to 35 % of the
+# cells (Brachiopod-TBL requirements, item 11).
+export ECO_FAST_VT_SETUP_MARGIN = 10
+export TOP_LATE_VT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export TOP_LATE_VT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+ifneq ($(TOP_LATE_VT),)
+export ADDITIONAL_LEFS += $(TOP_LATE_VT_LEF)
+export SLOW_LIB_FILES += $(foreach f,$(WC_NLDM_LIB_FILES),$(if $(findstring _LVT_,$(f)),$(subst _LVT_,_SLVT_,$(f))))
+export FAST_LIB_FILES += $(foreach f,$(BC_NLDM_LIB_FILES),$(if $(findstring _LVT_,$(f)),$(subst _LVT_,_SLVT_,$(f))))
+endif
 
 # final
 # the partition's layout is merged into the top's, so the final GDS is the assembled block
-export ADDITIONAL_GDS = $(VIEWS_DIR)/tbl_part.gds
+# and the SLVT cells of the eco's last step (TOP_LATE_VT, set for this stage by the Makefile)
+export ADDITIONAL_GDS = $(VIEWS_DIR)/tbl_part.gds $(TOP_LATE_VT_GDS)
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/top_final_rc.tcl

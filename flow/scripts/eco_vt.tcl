@@ -1,0 +1,268 @@
+# The top's last eco step: threshold swaps, on the database that the eco wrote, with SLVT among the
+# flavours. Every swap keeps the cell's outline, pins and wires, so nothing is placed or routed again.
+# Three kinds, in this order, each against the eco's own extraction after its repair (5_4_eco_after.spef):
+#   hold   the capture register of every endpoint whose hold slack is under ECO_HOLD_MARGIN goes from low
+#          to regular threshold, where its pins have setup slack to spare; one that then leaves a pin
+#          under ECO_FAST_VT_SETUP_MARGIN of setup slack goes back;
+#   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN steps one
+#          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare;
+#   slew   the driver of every input pin within ECO_SLEW_MARGIN % of the slew limit steps one threshold
+#          faster, until the pin is inside the margin or the driver is SLVT.
+# The SLVT layout and libraries come in with TOP_LATE_VT (flow/tbl_top/config.mk), which only this step
+# and the final stage set, so that no earlier stage can choose an SLVT cell.
+# In r21 the eco's swaps to low threshold left setup at -72.6 ps inside the tracker, where every data cell
+# of the worst path was low threshold already, 2 pins over the slew limit behind long wires, and hold at
+# -1.0 ps into a register behind a gated leaf; a trial of these swaps on r21's final database with the
+# sign-off's extraction gave setup +7.5 ps with 290 cells to SLVT and hold +2.0 ps at that register.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set db [ord::get_db]
+set block [ord::get_db_block]
+
+# the SLVT masters; the database of the eco has only the flavours of the earlier stages
+set lef $::env(TOP_LATE_VT_LEF)
+if {[$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
+  read_lef -library $lef
+}
+
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# a master's outline and pins, without its implant layers, which are all that the flavours differ in
+proc outline {name} {
+  set master [$::db findMaster $name]
+  if {$master eq "NULL"} {
+    return ""
+  }
+  set shape [list [$master getWidth] [$master getHeight]]
+  foreach mterm [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$master getMTerms]] {
+    set boxes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    lappend shape [$mterm getName] [lsort $boxes]
+  }
+  foreach box [$master getObstructions] {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getType] in {ROUTING CUT}} {
+      lappend shape [list [$layer getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $shape
+}
+
+# the same cell in flavour VT (R, L or SL), if it has a library cell and the same outline and pins
+proc variant {inst vt} {
+  set ref [get_property $inst ref_name]
+  if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $ref -> stem]} {
+    return ""
+  }
+  set target ${stem}$vt
+  if {$target eq $ref || [get_lib_cells -quiet */$target] eq ""} {
+    return ""
+  }
+  if {[outline $target] ne [outline $ref]} {
+    utl::warn FLW 961 "eco_vt: $target differs from $ref in outline or pins; not swapped"
+    return ""
+  }
+  return $target
+}
+
+proc swap {inst target} {
+  replace_cell $inst [lindex [get_lib_cells */$target] 0]
+}
+
+# the next faster flavour of a cell, or none from SLVT
+proc faster {inst} {
+  set ref [get_property $inst ref_name]
+  return [expr {[string match *_ASAP7_75t_R $ref] ? "L" : [string match *_ASAP7_75t_L $ref] ? "SL" : ""}]
+}
+
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_FAST_VT_SETUP_MARGIN)
+
+# hold: the capture register, whose regular-threshold variant holds its data longer
+set to_regular 0
+set tried {}
+for {set pass 0} {$pass < 2} {incr pass} {
+  set ends [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]
+  set names [lmap end $ends {get_full_name [get_property $end endpoint]}]
+  set count [llength $ends]
+  set ends {}
+  set chosen {}
+  foreach name $names {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set inst [get_cells -of_objects $pin]
+    # registers only: a clock gate's variant would move its leaf's clock
+    if {[get_property $inst is_clock_gate] ||
+        ![string match *_ASAP7_75t_L [get_property $inst ref_name]] ||
+        [llength [lmap p [get_pins -of_objects $inst] {expr {[get_property $p is_register_clock] ? 1 : [continue]}}]] == 0} {
+      continue
+    }
+    set spare 1
+    foreach other [get_pins -of_objects $inst] {
+      if {[get_property $other direction] ni {input output}} {
+        continue
+      }
+      set setup [get_property $other slack_max]
+      if {[string is double -strict $setup] && $setup < $setup_margin + 15} {
+        set spare 0
+      }
+    }
+    set target [variant $inst R]
+    if {$spare && $target ne "" && ![dict exists $tried [get_full_name $inst]]} {
+      dict set chosen [get_full_name $inst] [list $target [get_property $inst ref_name]]
+      dict set tried [get_full_name $inst] 1
+    }
+  }
+  dict for {name change} $chosen {
+    swap [get_cells $name] [lindex $change 0]
+  }
+  sta::arrivals_invalid
+  # a regular-threshold register is slower to its outputs too: one whose pins now have less setup slack
+  # than the setup margin goes back (r22's first trial: 3 broadcast paths from such registers at -6.0 ps)
+  set back 0
+  dict for {name change} $chosen {
+    set inst [get_cells $name]
+    foreach other [get_pins -of_objects $inst] {
+      set setup [get_property $other slack_max]
+      if {[get_property $other direction] in {input output} && [string is double -strict $setup] &&
+          $setup < $setup_margin} {
+        swap $inst [lindex $change 1]
+        dict unset chosen $name
+        incr back
+        break
+      }
+    }
+  }
+  sta::arrivals_invalid
+  incr to_regular [dict size $chosen]
+  utl::info FLW 964 [format "eco_vt hold pass %d: %d endpoints under %.1f ps, %d capture registers to regular threshold, %d back" \
+    $pass $count $hold_margin [dict size $chosen] $back]
+  if {[dict size $chosen] + $back == 0} {
+    break
+  }
+}
+
+# setup: every cell of each failing endpoint's worst path one threshold faster (regular to low, low to
+# SLVT) in one pass
+set faster_cells 0
+for {set pass 0} {$pass < 6} {incr pass} {
+  # every path's pins are read before a cell is swapped, since a swap leaves the found paths stale
+  set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1]
+  set paths [lmap end $ends {
+    lmap point [get_property $end points] {get_full_name [get_property $point pin]}
+  }]
+  set count [llength $ends]
+  set ends {}
+  set chosen {}
+  foreach path $paths {
+    foreach name $path {
+      set pin [get_pins -quiet $name]
+      if {$pin eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      set next [faster $inst]
+      if {$next eq ""} {
+        continue
+      }
+      set hold [get_property $pin slack_min]
+      if {![string is double -strict $hold] || $hold < $hold_margin + 5} {
+        continue
+      }
+      set target [variant $inst $next]
+      if {$target ne ""} {
+        dict set chosen [get_full_name $inst] $target
+      }
+    }
+  }
+  dict for {name target} $chosen {
+    swap [get_cells $name] $target
+  }
+  sta::arrivals_invalid
+  incr faster_cells [dict size $chosen]
+  utl::info FLW 962 [format "eco_vt setup pass %d: %d endpoints under %.1f ps, %d cells one threshold faster" \
+    $pass $count $setup_margin [dict size $chosen]]
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+
+# slew: input pins within the margin of their limit, by their net's driver
+# the limit of the worst pin: the top has one limit on every pin, the flow constraints' 320 ps, which the
+# kit's Liberty shares and the partition's view lacks
+set slew_factor [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
+set limit [sta::max_slew_check_limit]
+if {![string is double -strict $limit] || $limit <= 0} {
+  utl::error FLW 966 "eco_vt: no slew limit found"
+}
+set stepped 0
+for {set pass 0} {$pass < 2} {incr pass} {
+  set chosen {}
+  set count 0
+  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      continue
+    }
+    if {$slew <= $limit * $slew_factor} {
+      continue
+    }
+    incr count
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+      set inst [get_cells -of_objects $driver]
+      set hold [get_property $driver slack_min]
+      if {![string is double -strict $hold] || $hold < $hold_margin + 5} {
+        continue
+      }
+      set next [faster $inst]
+      if {$next ne ""} {
+        set target [variant $inst $next]
+        if {$target ne ""} {
+          dict set chosen [get_full_name $inst] $target
+        }
+      }
+    }
+  }
+  dict for {name target} $chosen {
+    swap [get_cells $name] $target
+  }
+  sta::arrivals_invalid
+  incr stepped [dict size $chosen]
+  utl::info FLW 963 [format "eco_vt slew pass %d: %d pins over %.0f %% of their limit, %d drivers one threshold down" \
+    $pass $count [expr {100.0 * $slew_factor}] [dict size $chosen]]
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+
+set slvt 0
+foreach inst [$block getInsts] {
+  if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+    incr slvt
+  }
+}
+utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d drivers for slew; %d SLVT cells" \
+  $to_regular $faster_cells $stepped $slvt]
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
