@@ -48,6 +48,14 @@ if {[llength $copies] != 8} {
   lappend faults "[llength $copies] partition copies in the top netlist, expected 8"
 }
 
+read_spef $top_spef
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $part_spef
+}
+
+# the constraints after the parasitics: the port delays are set from the mean clock arrival at the port
+# registers, which the constraints find when they are read (r22: read before the parasitics, the
+# reference was 270.7 ps at the fast corner against the top sign-off's 301.9 ps on the same layout)
 set ::clock_tree_built 1
 read_sdc $root/constraints/tbl_top.$mode.sdc
 # the park buffer macros inside the partitions have a typical view only, which the partition's own
@@ -55,11 +63,6 @@ read_sdc $root/constraints/tbl_top.$mode.sdc
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
-
-read_spef $top_spef
-foreach copy $copies {
-  read_spef -path [get_full_name $copy] $part_spef
-}
 
 # a bad case under tests/cases changes the constraints here before anything is judged
 if {[info exists ::env(APPLY)]} {
