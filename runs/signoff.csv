@@ -22,11 +22,11 @@ tbl_top,core_area_um2,151095
 tbl_top,die_area_um2,152904
 tbl_top,excepted_endpoints,732
 tbl_top,exceptions,14
-tbl_top,hold_slack_ns,-0.000966
+tbl_top,hold_slack_ns,0.001724
 tbl_top,max_delays_ns,0.943
 tbl_top,period_ns,0.943
-tbl_top,power_mw,572.748
-tbl_top,setup_slack_ns,-0.07262
+tbl_top,power_mw,572.76
+tbl_top,setup_slack_ns,0.001421
 tbl_top,synth_cells,27830
 tbl_top,timed_endpoints,35162
 tbl_top,wire_length_um,654230

@@ -9,10 +9,10 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as eight copies of one four-lane
 partition (`tbl_part`, 64 two-port `fakeregfile_64x64` park-buffer macros in
 all) around a shared top (`tbl_top`).
 
-<img src="runs/pictures/tbl_top_final_r21.png" width="420" alt="the whole block: eight partitions in two rows of four around the top's spine">
+<img src="runs/pictures/tbl_top_final_r22.png" width="420" alt="the whole block: eight partitions in two rows of four around the top's spine">
 
-The picture is the whole block after its fourth pass to GDS (run r21, flow of
-commit `d9dfb77`): the eight partitions (blue) around the top's spine with
+The picture is the whole block after its fourth pass to GDS and the eco of
+r22 (flow of commit `9b27833`): the eight partitions (blue) around the top's spine with
 its registers (red), logic (green) and buffers (yellow). The signed-off
 partition alone is in runs/r15.
 
@@ -21,40 +21,39 @@ partition alone is in runs/r15.
 The design is **not signed off**. The partition is: its whole sign-off run
 on the present files gives **SIGNOFF PASS tbl_part** (27 checks pass, setup
 +10.3 ps, hold +5.1 ps, IR drop 0.66 %; the layout of r15, run again in r19).
-The top has been through every stage to GDS four times. In its fourth pass
-(r21) the equivalence, RTL comparison, gate-level, power, IR, clocks, lvs,
-routing, parasitics, bench, coverage and mutants checks pass. The whole run
-gives **SIGNOFF OPEN tbl_top** (27 checks pass, every failure under a
-pending row; not signed off). Setup misses by 72.6 ps on 13 endpoints
-inside the tracker, hold by 1.0 ps on one endpoint, and 2 pins are over
-the slew limit by at most 8.4 ps. The only DRC markers left are
-those of one M4 width rule, which the sign-off finds on the park buffers'
+The top has been through every stage to GDS four times, and in r22 its
+eco ran again with a last step of threshold swaps that has SLVT among the
+flavours. Its whole sign-off run gives **SIGNOFF OPEN tbl_top**: 28 checks
+pass, among them slack (setup +1.4 ps, hold +1.7 ps), electrical, clocks,
+equivalence, RTL comparison, gate-level, power, IR and lvs, and only drc is
+open, under a `tool:` row, so the top is not signed off. The only DRC
+markers are those of one M4 width rule, which the sign-off finds on the park buffers'
 supply pads only because it draws the macros empty at the top; an own check
 stands in for it (`make pad-markers`, below). Every open failure has a row
 in `signoff/pending`. RTL freeze is **declared** at commit `2d5a773`
 (runs/r18).
 
 Figures are from the runs named in each row: r15 (commit `7611b7a`) for the
-partition's layout and r21 (RTL `2d5a773`, flow `d9dfb77`, main build) for
-the top.
+partition's layout and r22 (RTL `2d5a773`, flow `9b27833`, main build) for
+the top; flat timing is from the script of `8f9ca1f` on r22.
 
 | target (requirements) | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +10.3 ps (sign-off, every mode); top -72.6 ps (sign-off, 13 endpoints inside the tracker, TNS -0.20 ns; r20 -80.3 ps); flat timing across both levels -93.9 ps (168 endpoints) | r15; r21 |
-| hold | 0 ps | partition +5.1 ps (sign-off, fast; +28.0 ps slow); top -1.0 ps (sign-off, fast, 1 endpoint; r20 -40.9 ps); flat timing -8.6 ps (func, fast, 35 endpoints) | r15; r21 |
-| sector to writeback, uncontended | 11 cycles | 8 (`bench_sector_latency`) | r21 bench |
-| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r21 bench |
-| sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | r21 bench |
-| cells, partition / top | 44,000 / 36,000 | 33,055 / 27,830 synthesized, and the sign-off's size check passes on the final netlist | r15; r21 |
-| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top registers 502.1 to 577.0 ps, partition flops 482.2 to 555.6 ps, park-buffer clock pins 527.9 to 564.0 ps (PASS) | r21 |
-| skew across the hierarchy | 100 ps | 94.8 ps slow, 70.9 ps fast (own report, both levels, extracted; PASS); port registers within 22.6 ps of their mean (sign-off, limit 47.2 ps); partition alone 70.1 ps | r21; r17 |
-| hold buffers | under 10 % of cell area | partition 2.42 %, top 0.42 % (own check) | r15; r21 |
-| SLVT cells | 35 % | 0 % (partition and top) | r15; r21 |
+| core clock, setup at the slow corner | 0 ps | partition +10.3 ps (sign-off, every mode); top +1.4 ps (sign-off; r21 -72.6 ps); flat timing across both levels -58.9 ps (131 endpoints, all inside the partitions behind their input pins) | r15; r22 |
+| hold | 0 ps | partition +5.1 ps (sign-off, fast; +28.0 ps slow); top +1.7 ps (sign-off, fast; r21 -1.0 ps); flat timing +1.7 ps (func, fast) | r15; r22 |
+| sector to writeback, uncontended | 11 cycles | 8 (`bench_sector_latency`) | r22 bench |
+| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r22 bench |
+| sustained stream latency | 14 (specification), 11 planned | 12 (`bench_stream_latency`) | r22 bench |
+| cells, partition / top | 44,000 / 36,000 | 33,055 / 27,830 synthesized, and the sign-off's size check passes on the final netlist | r15; r22 |
+| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top registers 502.1 to 577.0 ps, partition flops 482.2 to 555.6 ps, park-buffer clock pins 527.9 to 564.0 ps (PASS) | r22 |
+| skew across the hierarchy | 100 ps | 94.8 ps slow, 70.9 ps fast (own report, both levels, extracted; PASS); port registers within 22.6 ps of their mean (sign-off, limit 47.2 ps); partition alone 70.1 ps | r22; r17 |
+| hold buffers | under 10 % of cell area | partition 2.42 %, top 0.42 % (own check) | r15; r22 |
+| SLVT cells | 35 % | partition 0 %, top 0.72 % (261 cells, from the eco's last step; own check) | r15; r22 |
 | partition utilization | 52 % at the start | 56.1 % routed | r15 |
 | channels between partitions | 12 um | 10 um | r07 |
-| static IR drop, partition / top | 1 % / 2 % | partition 0.66 % VDD, 0.44 % VSS; top 1.26 % VDD, 1.39 % VSS (sign-off) (estimates) | r15; r21 |
-| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc fails on 821 markers of M4.W.3, all on the park buffers' supply pads (a `tool:` row, `make pad-markers` passes; 314 of 1,568 windows drawn) | r15; r21 |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; **top SIGNOFF OPEN** (27 pass; drc, slack, electrical open) | r21 |
+| static IR drop, partition / top | 1 % / 2 % | partition 0.66 % VDD, 0.44 % VSS; top 1.26 % VDD, 1.39 % VSS (sign-off) (estimates) | r15; r22 |
+| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc fails on 821 markers of M4.W.3, all on the park buffers' supply pads (a `tool:` row, `make pad-markers` passes; 314 of 1,568 windows drawn) | r15; r22 |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; **top SIGNOFF OPEN** (28 pass; only drc open, under its `tool:` row) | r22 |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -75,43 +74,45 @@ through every stage to its whole sign-off run with SIGNOFF PASS (r15, and
 again on the present files in r19)**, its views (LEF, GDS, Liberty at slow,
 typical and fast, one session a corner), the own checks on the final
 partition, the four-state reset run, the top through every stage to GDS and
-the assembled GDS with its whole sign-off run (r18 to r21), the top's
+the assembled GDS with its whole sign-off run (r18 to r22), the top's
 global route stage with the layers chosen by resistance and the repair's
 cells routed incrementally (r20), the top's clock tree with its feed nets
 buffered, which closes the port-register skew (22.6 ps against 47.2 ps) and
 the clock insertion and skew across both levels (577.0 ps and 94.8 ps,
-r21), the top's netlist proved equal to its synthesized netlist and to the
-RTL, its gate-level runs, power and IR drop (r21), and the own checks on the
-final top: floorplan and channels, hold share 0.42 %, SLVT 0 %, and the scan
-flush of all 36 chains (0 mismatches in 102,708 bits, r21). The flat clock
-report and flat timing read both levels in `sta` and give figures at the
-partition ports (r21). The test command took 13.6 minutes on a clean clone
-of commit `d9dfb77` and passed.
+r21), **the top's setup, hold and slew in its sign-off (r22)**, by a last eco
+step of threshold swaps with SLVT among the flavours that keeps every wire
+(`flow/scripts/eco_vt.tcl`), the top's netlist proved equal to its
+synthesized netlist and to the RTL, its gate-level runs, power and IR drop
+(r22), and the own checks on the final top: floorplan and channels, hold
+share 0.42 %, SLVT 0.72 %, and the scan flush of all 36 chains (0
+mismatches in 102,708 bits, r22). The flat clock report and flat timing
+read both levels in `sta` and give figures at the partition ports; flat
+timing reads the constraints after the parasitics since `8f9ca1f`, and hold
+closes in it at every partition boundary (r22). The test command took 13.6
+minutes on a clean clone of commit `d9dfb77` and passed.
 
 Open (each with its row in `signoff/pending`):
 
-- Top setup -72.6 ps on 13 endpoints, on paths inside the tracker (an
-  entry's slot register into `u_trk.hit_leaves_due`). The capture clock
-  arrives 103 ps before the launch clock on the routed wires. The eco makes
-  threshold swaps only, since a detailed route in the eco works over the
-  whole block (r17).
-- Top hold -1.0 ps at the fast corner on one endpoint
-  (`u_trk.close_mask[0]` into `u_trk.g_entry[6].mask[0]`).
-- 2 pins over the 320 ps slew limit at the slow corner (328.4 and 326.1 ps).
-- Flat timing across both levels: func slow setup -93.9 ps on 168
-  endpoints (the tracker's port selects into `u_part4/bc_mask_q[3]`, through
-  274 ps of hold cells behind the partition's `bc_mask` pin), func fast hold
-  -8.6 ps on 35.
-- The partition port rebudget from the flat edge figures is not done. It
-  needs the partition rebuilt and then the top. Outside the partition the
-  broadcast group uses 715.0 ps against its 600 ps budget, and `ds_*`,
-  `wv_*` and `ws_*` use 571 to 599 ps against 350 ps.
+- Flat timing across both levels: func slow setup -58.9 ps on 131
+  endpoints, every one inside a partition behind its input pins (the worst
+  from `u_trk.port_select_south[8]` into `u_part4/bc_mask_q[3]`, through
+  273 ps of the partition's hold cells). The partition's Liberty view has
+  scalar constraints written for a BUFx4 at each input, while the top
+  delivers up to 252.7 ps of slew at the first cells of those paths; with
+  40 ps assigned there the miss is -12.5 ps on 29 endpoints (r22). A slew
+  limit stated in the view, with the top rebuilt from its floorplan to meet
+  it, is the next step. The one rebudget of the partition ports that the
+  plan allows was made in r12.
 - The top's DRC markers of M4.W.3 lie on the park buffers' supply pads, which
   the top's sign-off draws without the macro's pins (a `tool:` row); `make
   pad-markers` stands in and places every marker on such a pad.
 - The sustained-stream latency of 11 cycles that the plan claimed cannot be
   met by any schedule at one wave every 16 cycles (design review R4). The
   specification states 14.
+Noted, with no pending row: the top's margins are thin (setup +1.4 ps at
+the slow corner on an input port path, hold +1.7 ps at the fast corner,
+r22), and its eco adds and resizes no cell, since a detailed route in the
+eco works over the whole block (r17); it swaps thresholds only.
 
 ## Use
 
