@@ -253,8 +253,10 @@ outside the partition is 733.6 ps for the broadcast group at the slow
 corner (budget 600 ps) and 545.7 ps for the writeback outputs (budget
 500 ps); the other groups are r21's.
 
-What was not run: the top's hand-off target and the clock report's
-database mode at the top.
+``make handoff`` ran on the final files: the partition's LEF, GDS and
+three Liberty views, both levels' netlists, SPEF and constraints of both
+modes, and the assembled GDS, with their checksums, under build/handoff.
+What was not run: the clock report's database mode at the top.
 
 .. image:: pictures/tbl_top_final_r22.png
    :width: 700
