@@ -88,8 +88,9 @@ share 0.42 %, SLVT 0.72 %, and the scan flush of all 36 chains (0
 mismatches in 102,708 bits, r22). The flat clock report and flat timing
 read both levels in `sta` and give figures at the partition ports; flat
 timing reads the constraints after the parasitics since `8f9ca1f`, and hold
-closes in it at every partition boundary (r22). The test command took 12.8
-minutes on a clean clone of commit `8f9ca1f` and passed.
+closes in it at every partition boundary (r22). The test command took 15.2
+minutes on a clean clone of commit `40db4c3` (beside a detailed route) and
+passed.
 
 Open (each with its row in `signoff/pending`):
 
