@@ -245,7 +245,16 @@ of flat timing (not committed) assigned a fixed slew at those first cells:
      - 29
 
 So most of the gap is the slew at the partition pins, which the view does
-not see, and the rest (12.5 ps at 40 ps) was not taken apart. A limit on
+not see. A second own probe timed the partition alone on its own
+constraints and extracted wires (slow corner). There the path from
+``bc_mask[3]`` to ``bc_mask_q[3]`` has 15.4 ps of slew at the pin, its hold
+buffer takes 107.0 ps (185.8 ps in flat timing at 247 ps), the pin-to-D delay is
+192.6 ps, the register's clock 241.4 ps and the partition's port-register
+mean 261.6 ps, and it passes by 78.9 ps. From these figures the setup that
+the pin needs at that slew is about -29 ps, 20 ps more than the view's
+-49.4 ps; that difference was not taken apart. In flat timing the top's
+data reaches the pin 676 ps after the partition's port-register mean,
+against the 600 ps budget of the broadcast group. A limit on
 the slew at the partition's inputs, stated in its view, would let the top's
 repair and sign-off see it; that needs the views written again and the top
 rebuilt from its floorplan, and was not done. The time that the top takes
