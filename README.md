@@ -113,7 +113,12 @@ Open (each with its row in `signoff/pending`):
 Noted, with no pending row: the top's margins are thin (setup +1.4 ps at
 the slow corner on an input port path, hold +1.7 ps at the fast corner,
 r22), and its eco adds and resizes no cell, since a detailed route in the
-eco works over the whole block (r17); it swaps thresholds only.
+eco works over the whole block (r17); it swaps thresholds only. The eco's
+last step (`flow/scripts/eco_vt.tcl`) takes the slew limit of the worst pin
+for every pin, which holds while every pin of the top has the same 320 ps
+limit; with a tighter limit on some pins it would step drivers across the
+whole block (a trial with 40 ps on the partition views' inputs stepped
+25,994 drivers). A per-pin limit is not implemented.
 
 ## Use
 
