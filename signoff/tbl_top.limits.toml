@@ -101,3 +101,7 @@ max = 16
 [[goal]]
 figure = "bench_sector_latency"
 max = 11
+
+[[goal]]
+figure = "die_area_um2"
+max = 152905
