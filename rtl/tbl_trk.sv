@@ -103,7 +103,6 @@ module tbl_trk (
     port_select_south <= 64'd1 << ret_tag[5:0];
   end
 
-  assign bc_data = port_data;
   assign ev_return = port_valid;
 
   // credits
@@ -211,6 +210,7 @@ module tbl_trk (
   logic        use_current;
   logic        use_previous;
   logic        hit;
+  logic        lookup_valid;
   logic [31:0] hit_mask;
   logic [2:0]  hit_slot;
   logic [2:0]  broadcast_slot;
@@ -239,10 +239,46 @@ module tbl_trk (
   assign use_previous = port_valid & (port_tag[7:6] == (head_wrap - 2'd1));
   assign hit = (use_current & (|(port_select & current))) | (use_previous & (|(port_select & previous)));
 
-  assign bc_valid = (use_current & (|(port_select_broadcast & current))) | (use_previous & (|(port_select_broadcast & previous)));
-  assign bc_entry = port_tag[5:0];
-  assign bc_slot = broadcast_slot;
-  assign bc_mask = hit_mask;
+  assign lookup_valid = (use_current & (|(port_select_broadcast & current))) | (use_previous & (|(port_select_broadcast & previous)));
+
+  // broadcast stage
+  // the lookup and the spine get a cycle each, because together they took about 730 ps of the 600 ps
+  // that the partitions leave them (flat timing, r22). The due tables see the stage's copy, so the
+  // scheduler stays in step with the partitions. The keep attribute holds the spine's copy apart from
+  // the due tables' one.
+  logic        stage_hit;
+  logic [2:0]  stage_slot;
+  logic [31:0] stage_mask;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      bc_valid <= 1'b0;
+    end else begin
+      bc_valid <= lookup_valid;
+    end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    bc_entry <= port_tag[5:0];
+    bc_slot <= broadcast_slot;
+    bc_mask <= hit_mask;
+    bc_data <= port_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_rst) begin
+      stage_hit <= 1'b0;
+    end else begin
+      stage_hit <= hit;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot <= hit_slot;
+    stage_mask <= hit_mask;
+  end
 
   // allocation and retirement
   assign retire = returned[tail];
@@ -299,13 +335,13 @@ module tbl_trk (
       seen_slot <= 8'd0;
       ev_drop <= 1'b0;
     end else begin
-      seen_slot <= hit ? (8'd1 << hit_slot) : 8'd0;
+      seen_slot <= stage_hit ? (8'd1 << stage_slot) : 8'd0;
       ev_drop <= port_valid & ~hit;
     end
   end
 
   always_ff @(posedge clk) begin
-    seen_mask <= hit_mask;
+    seen_mask <= stage_mask;
   end
 
   // wave slots
@@ -482,8 +518,8 @@ module tbl_trk (
   logic        hit_completes;
   logic        hit_leaves_due;
 
-  assign hit_after_one = after_one[hit_slot];
-  assign hit_after_two = after_two[hit_slot];
+  assign hit_after_one = after_one[stage_slot];
+  assign hit_after_two = after_two[stage_slot];
 
   always_ff @(posedge clk) begin
     if (core_rst) begin
@@ -498,8 +534,8 @@ module tbl_trk (
   end
 
   always_ff @(posedge clk) begin
-    hit_completes <= |(hit_mask & hit_after_one);
-    hit_leaves_due <= (|hit_after_two) | (|(hit_after_one & ~hit_mask)) | taken[hit_slot];
+    hit_completes <= |(stage_mask & hit_after_one);
+    hit_leaves_due <= (|hit_after_two) | (|(hit_after_one & ~stage_mask)) | taken[stage_slot];
   end
 
   always_comb begin
