@@ -153,3 +153,9 @@ picture:
 	mkdir -p build/pictures
 	PICTURE_ODB=$(ODB) PICTURE_BOXES=build/pictures/$(NAME).boxes openroad -no_splash -exit -threads 1 scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py build/pictures/$(NAME).boxes runs/pictures/$(NAME).png $(if $(WIDTH),$(WIDTH),1000)
+
+# the assembled layout from the GDS: make gds-picture GDS=... OUT=runs/pictures/tbl_top_r22_gds.png
+.PHONY: gds-picture
+gds-picture:
+	mkdir -p $(dir $(OUT))
+	$(PYTHON_EXE) scripts/gds_picture.py $(GDS) $(OUT) $(if $(WIDTH),$(WIDTH),800)
