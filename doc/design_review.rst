@@ -262,3 +262,109 @@ The first full pass found one more fault in the plan.
        channel, and the trunk runs straight down the channel to the middle
        of the spine (about 140 um).
      - top clock tree report (runs r13 and later), ``make own-checks-top``
+
+Broadcast stage
+---------------
+
+The tracker registers the tag lookup's result and the return data once more
+before they leave on ``bc_*``, and the due tables take their broadcast from a
+second copy of that stage. The review read ``tbl_trk`` in full, ``tbl_top``,
+``tbl_part`` and ``tbl_lane`` in full, the interface specification (sections
+Credits, Tag lookup, Writeback, Latency, Resets, Partition ports, Partition
+timing and Partition function) and the plan (sections Internal interfaces,
+Pipeline and Partition port budgets). ``tbl_coal``, ``tbl_cmd``, ``tbl_agen``,
+``tbl_apb`` and ``tbl_unpack`` were not read, so the order of a lane's take,
+its entry's close and the request was taken from the plan. Only the tracker was
+synthesized, on its own and with generic cells. Synthesis of the top, gate-level simulation, equivalence and
+timing of the new stage have not been run.
+
+With a return at the port register at edge *t*, the stage registers at *t* + 1,
+the partitions register ``bc_*`` at *t* + 2 and the due tables see the
+broadcast in the cycle after *t* + 2. The scheduler registers ``ws_*`` at
+*t* + 3, which the partitions sample at *t* + 4, two edges after ``bc_*`` as
+the partition timing requires. The writeback control follows ``ws_*`` and
+reaches the pins at *t* + 6 with ``wb_data``. ``hit_completes`` and
+``hit_leaves_due`` are computed from the stage's copy in the cycle before the
+due tables see the broadcast, as they were computed from the lookup before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 35 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R7
+     - minor
+     - The keep attribute is on the blocks that drive ``bc_*`` but not on the
+       block that registers ``stage_slot`` and ``stage_mask``. ``stage_mask``
+       and ``bc_mask`` both register ``hit_mask`` on ``clk``, so synthesis
+       merges them into the 32 ``bc_mask`` flops. Each of these then drives its
+       partition's pin across the spine and also ``seen_mask`` and two gates
+       of the due tables, on the ``bc_mask`` inputs where the flat timing of
+       run r22 had its worst path. ``bc_slot`` and ``bc_valid`` stay apart from ``stage_slot``
+       and ``stage_hit`` only because they start from different select
+       copies. The comment on the stage says that the attribute holds the
+       copies apart.
+     - Put ``(* keep *)`` on both of the stage's blocks as well. Synthesis
+       keeps two registers apart when both carry the attribute, as it does
+       with the four select copies. The comment on those copies should then
+       say that they feed the stage rather than the outputs.
+     - synthesis of ``tbl_trk`` alone with generic cells: one set of 32 flops
+       drives both names as committed, and two sets with the attribute on
+       both blocks
+   * - R8
+     - minor
+     - A return now reaches the writeback pins one edge later. Component 0
+       of the lanes that it completes is at *t* + 6 and component *c* - 1 at
+       *t* + 5 + *c*, at most *t* + 9. Every phase of the sustained stream
+       also moves by one edge, so its worst case is *t* + 15. The interface
+       specification still gives *t* + 5, *t* + 4 + *c* and *t* + 14. The
+       plan still says that ``bc_data`` is the return port register, that
+       the lookup and the spine share the cycle to the partitions' ``bc_*``
+       registers and that an extra stage on this path would break the
+       stream's bound. The verification plan and the pipeline model hold the
+       uncontended latency to *t* + 5 + *c* and ``stream_latency`` to 14, and
+       the figures of O1 and R4 move by one edge.
+     - The requirement of *t* + 11 without contention is still met, at
+       *t* + 9. The specification, the plan, the verification plan and the
+       pipeline model must carry *t* + 6, *t* + 5 + *c*, *t* + 9 and *t* + 15
+       before the changed RTL is signed off. The ``bc_*`` budget of 600 ps can
+       stay, because the partition's views were timed with it and the top's
+       share is now a register and the spine. Its derivation in the plan must
+       say so.
+     - ``signoff`` design and bench checks with the bench's writeback
+       latency at six edges: every run passes, ``wave_cycles`` 16,
+       ``stream_latency`` 13, ``sector_latency`` 9
+   * - R9
+     - none
+     - Some paths keep the lookup's timing. The ring's ``returned``,
+       ``current`` and ``previous`` flags, ``ev_drop``, ``ev_return`` and
+       ``ret_credit`` follow the port register. ``ln_*``, ``sa_*``,
+       ``we_*``, ``ds_*`` and ``wv_*`` are not delayed, so they now lead the
+       broadcast by one more edge.
+     - No fix is needed. The ring must mark an entry at the lookup so that a
+       duplicate in the next cycle is dropped, and the credits and counters
+       count returns, not broadcasts. The other paths only need to come early
+       enough, and they gain an edge. A lane is taken at least two cycles
+       before its entry's lookup, so a lane taken in the stage's cycle is
+       still not in that broadcast's mask. The two broadcasts that share a
+       park entry move together, which leaves the margin of the rule on the
+       entry after as it was. A slot is freed only after its last broadcast
+       is seen, and that is the edge at which the partitions register it.
+     - bench runs ``straddle``, ``stress``, ``slots``, ``workload``
+   * - R10
+     - none
+     - ``bc_valid`` and ``stage_hit`` are reset with ``core_rst``. The other
+       332 flops of the stage (300 while R7 stands) are data and are not
+       reset. None of them is behind a clock gate, and scan insertion takes
+       them into the top's chains 32 to 34.
+     - No fix is needed. The specification leaves data path registers
+       without reset, and their content is masked by ``bc_valid`` in the
+       partitions and by ``seen_slot`` in the due tables. A partition enters
+       reset two edges after the top and then clears its own valid flags.
+       Because the flops are on the ungated clock, no gate has to be forced
+       open for their reset.
+     - bench runs ``core_reset`` and ``both_resets``
