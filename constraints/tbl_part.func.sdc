@@ -13,7 +13,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The inputs are timed at the slew that the top's spine delivers, and the views carry it to the top as a
+# limit on each input pin: a BUFx8 every 120 um of M4 arrives at a pin with about 110 ps at the slow corner.
+set ::partition_input_slew 100
+set_input_transition $::partition_input_slew [all_inputs -no_clocks]
 # the views are written without the clock driver, because write_timing_model adds it to every arc
 if {![info exists ::writing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
@@ -26,18 +29,13 @@ set_case_analysis 0 [get_ports scan_en]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# broadcast
-# the tracker's tag lookup and 480 um of spine come first in the same cycle, about 600 ps of 943
-# (rebudgeted from 500 after the first flat timing run)
-set_input_delay {*}$outside -max 600 [get_ports bc_*]
-set_input_delay {*}$outside -min 25 [get_ports bc_*]
-
-# descriptors, formats, writeback select, reset
-# each comes from a top register and crosses the spine, about 350 ps. A minimum of 0 ps put two hold
-# buffers behind every input pin, 190 ps at the slow corner; a top register's clock-to-output is about
-# 32 ps at the fast corner, so 25 ps stands for the least that the top can drive
-set_input_delay {*}$outside -max 350 [get_ports {ds_* wv_* ws_* rst_n}]
-set_input_delay {*}$outside -min 25 [get_ports {ds_* wv_* ws_* rst_n}]
+# broadcast, descriptors, formats, writeback select, reset
+# Each comes from a top register and crosses up to 480 um of spine, about 350 ps at the slow corner.
+# The minimum covers the port registers' clock, up to 55 ps after the mean at the fast corner: with
+# 25 ps hold repair put two hold buffers behind each pin, and their delay grows with the top's slew
+# (186 ps at the slow corner behind 247 ps, r22), so the top delays its nearest pins instead.
+set_input_delay {*}$outside -max 450 [get_ports {bc_* ds_* wv_* ws_* rst_n}]
+set_input_delay {*}$outside -min 70 [get_ports {bc_* ds_* wv_* ws_* rst_n}]
 
 # writeback
 # the top's wire to the die edge (120 ps) and the 380 ps outside budget follow these pins
