@@ -58,10 +58,10 @@ module tbl_trk (
   // return port register
   // the entry field is also kept decoded, so that the lookup starts from
   // one-hot selects
-  // the select has four copies, for the internal lookup, for bc_valid and
-  // bc_slot, and for each half of bc_mask, so that no output waits for the
-  // fanout of another, and the keep attribute stops synthesis from merging
-  // them
+  // the select has four copies, for the internal lookup, for the stage's
+  // bc_valid and bc_slot, and for each half of its bc_mask, so that no
+  // register waits for the fanout of another, and the keep attribute stops
+  // synthesis from merging them
   logic         port_valid;
   logic [7:0]   port_tag;
   logic [63:0]  port_select;
@@ -267,6 +267,7 @@ module tbl_trk (
     bc_data <= port_data;
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     if (core_rst) begin
       stage_hit <= 1'b0;
@@ -275,6 +276,7 @@ module tbl_trk (
     end
   end
 
+  (* keep *)
   always_ff @(posedge clk) begin
     stage_slot <= hit_slot;
     stage_mask <= hit_mask;
