@@ -6,7 +6,7 @@
 #          under ECO_FAST_VT_SETUP_MARGIN of setup slack goes back;
 #   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN steps one
 #          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare;
-#   slew   the driver of every input pin within ECO_SLEW_MARGIN % of the slew limit steps one threshold
+#   slew   the driver of every input pin within ECO_SLEW_MARGIN % of its own slew limit steps one threshold
 #          faster, until the pin is inside the margin or the driver is SLVT.
 # The SLVT layout and libraries come in with TOP_LATE_VT (flow/tbl_top/config.mk), which only this step
 # and the final stage set, so that no earlier stage can choose an SLVT cell.
@@ -203,24 +203,47 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
-# slew: input pins within the margin of their limit, by their net's driver
-# the limit of the worst pin: the top has one limit on every pin, the flow constraints' 320 ps, which the
-# kit's Liberty shares and the partition's view lacks
+# slew: input pins within the margin of their own limit, by their net's driver
+# Each pin's limit is read from the slew report, since the partition's view puts a tighter limit on its
+# inputs than the flow constraints' 320 ps on every other pin.
 set slew_factor [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
-set limit [sta::max_slew_check_limit]
-if {![string is double -strict $limit] || $limit <= 0} {
-  utl::error FLW 966 "eco_vt: no slew limit found"
+proc near_slew_limit {factor} {
+  sta::redirect_string_begin
+  sta::report_slew_checks NULL 100000000 0 1 [sta::parse_scenes_or_all keys] max
+  set text [sta::redirect_string_end]
+  set pins {}
+  set checked 0
+  set name ""
+  set limit ""
+  foreach line [split $text \n] {
+    if {[regexp {^Pin (\S+)} $line -> name]} {
+      set limit ""
+    } elseif {[regexp {^max slew\s+(\S+)} $line -> limit]} {
+    } elseif {$name ne "" && $limit ne "" && [regexp {^slew\s+(\S+)} $line -> slew]} {
+      incr checked
+      if {$slew > $limit * $factor} {
+        dict set pins $name 1
+      }
+      set name ""
+    }
+  }
+  if {$checked == 0} {
+    utl::error FLW 966 "eco_vt: no pin read from the slew report"
+  }
+  return $pins
 }
 set stepped 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set chosen {}
   set count 0
-  foreach pin [get_pins -hierarchical -filter "direction==input" *] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew]} {
+  set near [near_slew_limit $slew_factor]
+  set matched 0
+  foreach pin [get_pins -hierarchical *] {
+    if {![dict exists $near [get_full_name $pin]]} {
       continue
     }
-    if {$slew <= $limit * $slew_factor} {
+    incr matched
+    if {[get_property $pin direction] ne "input"} {
       continue
     }
     incr count
@@ -238,6 +261,9 @@ for {set pass 0} {$pass < 2} {incr pass} {
         }
       }
     }
+  }
+  if {$matched < [llength [lsearch -all [dict keys $near] */*]]} {
+    utl::error FLW 967 "eco_vt: [expr {[llength [lsearch -all [dict keys $near] */*]] - $matched}] pins of the slew report not found"
   }
   dict for {name target} $chosen {
     swap [get_cells $name] $target
