@@ -167,7 +167,7 @@ descriptor fields of every partition, with ``ds_lanes[31:0]`` that the top
 splits into the partitions' ``ds_valid``. The tracker drives ``bc_*`` and
 ``ws_*`` with 32-bit lane masks that the top splits in the same way, the
 writeback control pins and ``ret_credit``. ``bc_data`` is the return port
-register itself.
+register delayed by the broadcast stage.
 
 Pipeline
 --------
@@ -183,33 +183,51 @@ Pipeline
      - top, east end
      - return sampled at the port register
    * - 1
-     - partition pins
-     - tag lookup, broadcast along the spine, ``bc_*`` registered in the
-       partition; the top registers the broadcast's slot and lane mask
+     - top, east end
+     - tag lookup, the broadcast stage registered in the tracker, the entry
+       marked returned
    * - 2
+     - partition pins
+     - broadcast along the spine, ``bc_*`` registered in the partition; the
+       top registers the broadcast's slot and lane mask
+   * - 3
      - partition, top
      - descriptor, rotate, park read address; the top updates the due counts,
        the scheduler starts a group and registers ``ws_*``
-   * - 3
+   * - 4
      - partition
      - park read (218 ps), merge, element buffer written; ``ws_*`` registered
        in the partition
-   * - 4
+   * - 5
      - partition
      - unpack stage 1: slot and field select, leading-zero count
-   * - 5
+   * - 6
      - partition pins
      - unpack stage 2, ``wb_data`` registered; the top's writeback control
        registered at the pins
-   * - 6 to 8
+   * - 7 to 9
      - partition pins
      - components 2 to 4
 
-The path from the return port register through the tag lookup to the
-partitions' ``bc_*`` registers is one cycle. Only the mask, slot and entry pass
-the lookup, and the 256 data bits go straight from the port register along the
-spine. An extra stage on this path would break the 11-cycle bound in the
-sustained stream, where a wave boundary costs up to three beats.
+The tag lookup and the spine have a cycle each. Until run r22 they shared
+one, the path from the return port register through the lookup to the
+partitions' ``bc_*`` registers, and the flat timing of r22 showed that it did
+not fit. On its worst path (``port_select_south[8]`` into ``bc_mask_q[3]`` of
+``u_part4``) the select register's clock-to-output and the five levels of the
+lookup took 421 ps at the slow corner, which left 179 ps of the 600 ps
+broadcast budget for up to 480 um of spine, and the data reached the pin
+676 ps after the partition's mean clock arrival. The spine alone, from the
+return port register to ``bc_data``, took 733.6 ps at its latest pin. Held
+to the input slew below, a crossing of the spine to the farthest partition
+takes about 300 ps (four repeater stages of about 70 ps), so the lookup and
+the spine do not fit in 600 ps together.
+
+The stage costs one edge of latency. Without contention the last component is
+at the pins by edge 9, inside the 11 that the shader scheduler needs. The
+sustained stream was never bound by 11: one wave every 16 cycles leaves no
+spare beat, and the specification states 14 under contention (design review
+R4). The broadcast stage delays the tracker's view of the broadcast by the same
+edge, so ``ws_*`` and the writeback control stay in step with the partitions.
 
 Sizes
 -----
@@ -253,34 +271,51 @@ top. Budgets count from the mean clock arrival at the partition's registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 58
+   :widths: 30 12 12 46
 
    * - ports
-     - budget
+     - maximum
+     - minimum
      - derivation
-   * - ``bc_*`` in
-     - 600 ps
-     - the tracker's tag lookup and about 480 um of spine follow the top's
-       return port register in the same cycle
-   * - ``ds_*``, ``wv_*``, ``ws_*``, ``rst_n`` in
-     - 350 ps
-     - a top register and the crossing of the spine
+   * - ``bc_*``, ``ds_*``, ``wv_*``, ``ws_*``, ``rst_n`` in
+     - 450 ps
+     - 70 ps
+     - a top register and up to 480 um of spine
    * - ``wb_data``, ``wb_mask`` out
      - 500 ps
+     - 0 ps
      - about 120 ps of top wire to the die edge and the block's 380 ps output
        budget follow the pins
    * - ``scan_in`` in, ``scan_out`` out
      - 350 ps, 500 ps
+     - 0 ps
      - as the spine's ports in functional mode; 5,500 ps in shift mode, the
        die's 5,000 ps and the spine
 
-The minimum input delay is 25 ps on the inputs that a top register drives
-(``bc_*``, ``ds_*``, ``wv_*``, ``ws_*``, ``rst_n``), less than a register's
-clock-to-output of about 32 ps at the fast corner, and 0 ps elsewhere. The
-budgets were written once here and rebudgeted once from the first flat timing
-run (run r12): the ``bc_*`` budget went from 500 to 600 ps, and the minimum
-delays from 0 to 25 ps, because with 0 ps hold repair put two hold buffers
-(about 190 ps at the slow corner) behind every input pin.
+The inputs are timed at an input slew of 100 ps, and the partition's timing
+views carry it as the slew limit of every input pin but the clock, so that the
+top's repair and sign-off hold the spine to it. A BUFx8 reaches a pin 120 um
+of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
+98 ps), in a stage of about 67 ps, so a repeater every partition pitch
+(138 um) meets the limit. The 40 ps tried in r22 would need a repeater every
+60 um and left 303 pins over it after the top's global route. The crossing of
+the whole spine is then four such stages, about 270 ps, after the register's
+clock-to-output of about 50 ps, and the maximum leaves about 100 ps for
+detours and the taps to the pins.
+
+The minimum covers the clock of the partition's port registers. They sit on
+the late leaves of the partition's tree and clock up to 55 ps after the mean
+at the fast corner (``bc_mask_q[3]`` at 207.3 ps against a mean of 152.2 ps).
+With a minimum of 25 ps, hold repair put two hold buffers behind each input
+pin, 64 ps at the fast corner, and at the slow corner their delay grew with
+the slew that the top delivered (the first 107 ps at 15 ps of slew, 186 ps at
+247 ps in flat timing), which made the worst flat setup path of r22. With
+70 ps the partition needs no hold buffer at its inputs, and the top delays the
+few paths that reach its nearest partitions sooner, where it knows the wire.
+
+The budgets were written once here, rebudgeted once from the first flat
+timing run (run r12: ``bc_*`` from 500 to 600 ps, the minimum delays from 0 to
+25 ps), and derived again for the broadcast stage in run r23.
 
 Clocks
 ------

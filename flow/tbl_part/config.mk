@@ -39,6 +39,9 @@ export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
+# the ports get BUFx2: left to choose, the resizer took the HB3xp67 delay cell for 470 of the partition's ports
+# (in r22 132 ps at a writeback output pin of the top and 87 ps behind each broadcast input of a partition)
+export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/part_pins.tcl
 export SCAN_CHAINS = 4
 export SCAN_FIRST_CHAIN = 0
