@@ -151,4 +151,5 @@ OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, Python 3 and
 - `doc/design_review.rst`: the review table
 - `doc/protocol_model.rst`: the protocol models and what they found
 - `doc/verification.rst`: the testbench and its runs
+- `doc/integration.rst`: the integration manual (outline, pins, clock offset, budgets, supplies, resets, scan, hand-off views)
 - `runs/index.rst`: the runs and their records
