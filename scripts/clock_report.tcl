@@ -128,16 +128,6 @@ if {$flat} {
   source $root/flow/scripts/set_rc.tcl
 }
 
-set ::clock_tree_built 1
-if {$flat} {
-  read_checked {
-    read_sdc $root/constraints/$level.func.sdc
-  }
-} else {
-  read_sdc $root/constraints/$level.func.sdc
-}
-set_propagated_clock [all_clocks]
-
 if {$flat} {
   set top_parasitics [expr {[info exists ::env(TOP_PARASITICS)] ? $::env(TOP_PARASITICS) : "$runs/tbl_top/parasitics"}]
   set part_parasitics [expr {[info exists ::env(PART_PARASITICS)] ? $::env(PART_PARASITICS) : "$runs/tbl_part/parasitics"}]
@@ -162,12 +152,6 @@ if {$flat} {
       }
     }
     define_scene $corner -liberty [dict get $libraries $corner] -spef $corner
-  }
-  foreach line [lrange $warnings 0 4] {
-    puts $line
-  }
-  if {[llength $warnings]} {
-    lappend faults "[llength $warnings] warning(s) while reading the design"
   }
 
   # every driver of a loaded net must carry parasitics. A driver whose net has no load (the clock tree's
@@ -209,6 +193,26 @@ if {$flat} {
 } else {
   estimate_parasitics -placement
 }
+
+# constraints
+# read after the parasitics, because the port delays take their reference register from the mean clock
+# arrival found while the constraints are read, and on bare wires that mean is early
+set ::clock_tree_built 1
+if {$flat} {
+  read_checked {
+    read_sdc $root/constraints/$level.func.sdc
+  }
+  foreach line [lrange $warnings 0 4] {
+    puts $line
+  }
+  if {[llength $warnings]} {
+    lappend faults "[llength $warnings] warning(s) while reading the design"
+  }
+} else {
+  read_sdc $root/constraints/$level.func.sdc
+}
+set_propagated_clock [all_clocks]
+
 # the slack query also brings the arrivals up to date
 puts [format "setup_slack_ps %.1f" [worst_slack -max]]
 
@@ -315,12 +319,14 @@ if {![dict size $times]} {
 }
 
 set spread {}
+set figures {}
 foreach key [lsort [dict keys $times]] {
   lassign $key corner group kind
   set values [lsort -real [dict get $times $key]]
   set low [lindex $values 0]
   set high [lindex $values end]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  dict set figures $key [list [llength $values] $low $mean $high]
   puts [format "insertion_%s_%s_%s_pins %d" $corner $group $kind [llength $values]]
   puts [format "insertion_%s_%s_%s_min_ps %.1f" $corner $group $kind $low]
   puts [format "insertion_%s_%s_%s_mean_ps %.1f" $corner $group $kind $mean]
@@ -348,6 +354,24 @@ dict for {corner range} $spread {
   puts [format "skew_%s_ps %.1f" $corner $skew]
   if {$skew > $skew_limit} {
     lappend faults [format "skew %.1f ps at the %s corner, limit %.0f" $skew $corner $skew_limit]
+  }
+}
+
+# by instance
+# one line for each corner, instance and kind: the level's own registers first, then the partition copies
+set groups [lsort -unique [lmap key [dict keys $figures] {lindex $key 1}]]
+set order [concat [list $level] [lsearch -all -inline -not -exact $groups $level]]
+foreach corner [dict keys $corners] {
+  foreach group $order {
+    foreach kind {flop macro partition_pin} {
+      set key [list $corner $group $kind]
+      if {![dict exists $figures $key]} {
+        continue
+      }
+      lassign [dict get $figures $key] count low mean high
+      puts [format "insertion %s %s %s: %d pins, min %.1f, mean %.1f, max %.1f, skew %.1f ps" \
+        $corner $group $kind $count $low $mean $high [expr {$high - $low}]]
+    }
   }
 }
 
