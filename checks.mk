@@ -131,22 +131,69 @@ bump-sources: tbl_top-floorplan
 	  openroad -exit -no_splash -threads 1 scripts/bump_sources.tcl
 
 # hand-off to chip integration
-# the partition's abstract, layout and one Liberty view a corner, and both levels' netlists, parasitics and
-# constraints; the top's GDS holds the partitions' layout
+# Both levels' netlists, parasitics and stand-alone constraints, the abstract, layout and one Liberty view a
+# corner of the partition and of the whole block, and the port budgets. The top's GDS holds the partitions'
+# layout. RUN names the run in the constraints' first line (make handoff RUN=r22).
 HANDOFF = build/handoff
+HANDOFF_WORK = build/handoff_work
+HANDOFF_SDC = tbl_part.func tbl_part.shift tbl_top.func tbl_top.shift
+HANDOFF_CONSTRAINTS ?= constraints
+
+.PHONY: handoff-bad-case
 
 handoff: tbl_top-final
-	mkdir -p $(HANDOFF)
+	mkdir -p $(HANDOFF) $(HANDOFF_WORK)
+	rm -f $(HANDOFF)/SHA256SUMS $(HANDOFF_WORK)/*.arrivals
 	cp build/views/tbl_part.lef build/views/tbl_part.gds build/views/tbl_part_slow.lib \
 	  build/views/tbl_part_typical.lib build/views/tbl_part_fast.lib $(HANDOFF)/
 	for level in $(LEVELS); do \
 	  cp $(call results,$$level)/6_final.v $(HANDOFF)/$$level.v; \
 	  cp $(call results,$$level)/6_final.spef $(HANDOFF)/$$level.spef; \
-	  cp constraints/$$level.func.sdc $(HANDOFF)/$$level.func.sdc; \
-	  cp constraints/$$level.shift.sdc $(HANDOFF)/$$level.shift.sdc; \
 	done
 	cp $(call results,tbl_top)/6_final.gds $(HANDOFF)/tbl_top.gds
-	cd $(HANDOFF) && sha256sum * > SHA256SUMS
+
+# whole-block abstract and timing models, one session a corner
+	for corner in slow typical fast; do \
+	  CORNER=$$corner OUT=$(HANDOFF) CONSTRAINTS=$(HANDOFF_CONSTRAINTS) openroad -no_splash -exit -threads 4 \
+	    scripts/write_top_views.tcl > $(HANDOFF_WORK)/views_$$corner.log 2>&1; status=$$?; \
+	  grep -E "^tbl_top|^PASS|^FAIL" $(HANDOFF_WORK)/views_$$corner.log; \
+	  test $$status -eq 0 || exit 1; \
+	done
+
+# stand-alone constraints and budgets
+# the register clock pins nearest the mean clock arrival come from the sign-off's own sessions on the layout
+	for sdc in $(HANDOFF_SDC); do for corner in slow typical fast; do echo $$sdc $$corner; done; done | \
+	  xargs -P 4 -L 1 sh -c 'LEVEL=$${0%.*} MODE=$${0#*.} CORNER=$$1 OUT=$(HANDOFF_WORK)/$$0.$$1.arrivals \
+	    CONSTRAINTS=$(HANDOFF_CONSTRAINTS) openroad -no_splash -exit -threads 1 scripts/handoff_arrivals.tcl \
+	    > $(HANDOFF_WORK)/$$0.$$1.log 2>&1 && tail -n 1 $(HANDOFF_WORK)/$$0.$$1.log'
+	RUN=$(RUN) ARRIVALS=$(HANDOFF_WORK) OUT=$(HANDOFF) CONSTRAINTS=$(HANDOFF_CONSTRAINTS) tclsh scripts/handoff_sdc.tcl
+
+# every hand-off SDC read alone in sta with its netlist and parasitics, at each corner against the original,
+# and the shared pin of a session of several corners reported beside it
+	for sdc in $(HANDOFF_SDC); do for corner in slow typical fast; do for shared in 0 1; do \
+	  echo $$sdc $$corner $$shared; done; done; done | \
+	  xargs -P 4 -L 1 sh -c 'LEVEL=$${0%.*} MODE=$${0#*.} CORNER=$$1 SHARED_PIN=$$2 HANDOFF=$(HANDOFF) \
+	    ARRIVALS=$(HANDOFF_WORK) sta -no_init -no_splash -exit -threads 1 scripts/handoff_sdc_check.tcl \
+	    > $(HANDOFF_WORK)/check_$$0.$$1.$$2.log 2>&1; status=$$?; \
+	    grep -E "^handoff_sdc|^FAIL|^missing|slack" $(HANDOFF_WORK)/check_$$0.$$1.$$2.log; exit $$status'
+
+	cd $(HANDOFF) && sha256sum $$(ls | grep -vx SHA256SUMS) > SHA256SUMS
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF)
+
+# The check must fail with its own faults on a copy of the hand-off with one view emptied and one missing.
+# The copy links to the real files, which must pass first.
+handoff-bad-case:
+	$(PYTHON) scripts/check_handoff.py $(HANDOFF) > build/handoff_check.log || { cat build/handoff_check.log; exit 1; }
+	rm -rf build/handoff_bad
+	mkdir -p build/handoff_bad
+	ln -s $(CURDIR)/$(HANDOFF)/* build/handoff_bad/
+	rm build/handoff_bad/tbl_top_fast.lib build/handoff_bad/tbl_top.lef
+	touch build/handoff_bad/tbl_top_fast.lib
+	$(PYTHON) scripts/check_handoff.py build/handoff_bad > build/handoff_bad.log; status=$$?; \
+	  grep -v "^ok " build/handoff_bad.log; \
+	  test $$status -eq 1 && grep -qx "tbl_top_fast.lib is empty" build/handoff_bad.log && \
+	  grep -qx "tbl_top.lef is missing" build/handoff_bad.log && \
+	  grep -q "^hand-off check failed: 2 fault(s)" build/handoff_bad.log
 
 # layout pictures for the run records: make picture ODB=... NAME=tbl_part_place
 picture:
