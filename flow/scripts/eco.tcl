@@ -2,15 +2,18 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route_drt.odb 5_route_drt.sdc
 set block [ord::get_db_block]
 
+# extracted parasitics
+# the kit has one set of extraction rules, so every corner reads the same file. They are read before the
+# constraints, which take the port budgets' reference from the mean clock arrival on the wires they find.
+read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# extracted parasitics
-# the kit has one set of extraction rules, so every corner reads the same file
+# the output loads that the constraints set reach the timing only with the parasitics read again
 read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 report_worst_slack -max
 report_worst_slack -min

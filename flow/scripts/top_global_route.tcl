@@ -26,11 +26,15 @@ if {$::env(TOP_RESISTANCE_AWARE)} {
   lappend layer_args -resistance_aware
 }
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_args
+estimate_parasitics -global_routing
+
+# The constraints are read again on the routed wires. The tree stage read them before its wires were
+# estimated, and its reference register for the port budgets came out 35.7 ps after the mean clock
+# arrival at the slow corner and 21.4 ps before it at the fast one (r23 trial), so that hold repair
+# put about 100 ps of hold cells behind cmd_data inputs that needed under 10.
+set ::clock_tree_built 1
+source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
-# the partition's timing view carries no transition limit on its pins, so without this the repair
-# left the broadcast nets into the partitions alone (r19: a BUFx16f into six partition pins over 280 um,
-# 1,582 ps at the far pin); 320 ps is the slow corner's limit of the cells
-set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 puts "first route:"
 report_worst_slack -max
