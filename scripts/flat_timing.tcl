@@ -58,6 +58,8 @@ foreach copy $copies {
 # reference was 270.7 ps at the fast corner against the top sign-off's 301.9 ps on the same layout)
 set ::clock_tree_built 1
 read_sdc $root/constraints/tbl_top.$mode.sdc
+# the output loads that the constraints set are timed only once the top's parasitics are read again
+read_spef $top_spef
 # the park buffer macros inside the partitions have a typical view only, which the partition's own
 # constraints derate by 10 % each way; the top's constraints never see a macro, so the derate is repeated
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
