@@ -1,5 +1,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route_drt.odb 5_route_drt.sdc
+# the pre-tree constraints, which hold no reference register, since OpenSTA fails after such an input
+# delay is replaced; the flow constraints are read below on the extracted wires
+load_design 5_route_drt.odb 3_place.sdc
 set block [ord::get_db_block]
 
 # extracted parasitics

@@ -7,7 +7,9 @@
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-load_design 4_cts.odb 4_cts.sdc
+# the pre-tree constraints, which hold no reference register, since OpenSTA fails after such an input
+# delay is replaced (ORD-2018 when the constraints were read again over 4_cts.sdc)
+load_design 4_cts.odb 3_place.sdc
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
