@@ -9,6 +9,9 @@ module tbl_tb;
   localparam int MAX_ERRORS = 60;
   localparam int NEVER = 32'h7FFF_FFFF;
 
+  // edges from a return at the port register to component 0 of the lanes it completes at the writeback pins
+  localparam int WRITEBACK_LATENCY = 6;
+
   typedef struct packed {
     logic [15:0]       dest;
     logic [1:0]        count_m1;
@@ -1201,7 +1204,7 @@ module tbl_tb;
     bit reported;
     for (int lane = 0; lane < lanes; lane++) begin
       if (wave_active[slot][lane] && !mask[lane] && lane_written[slot][lane] == 0 &&
-          lane_done[slot][lane] <= edge_count - 5) begin
+          lane_done[slot][lane] <= edge_count - WRITEBACK_LATENCY) begin
         fail($sformatf("wave %0d lane %0d, whole since edge %0d, is missing from the group that starts at edge %0d",
                        wave_number[slot], lane, lane_done[slot][lane], edge_count));
       end
@@ -1210,7 +1213,7 @@ module tbl_tb;
       if (wave_live[s] && wave_number[s] < wave_number[slot]) begin
         reported = 0;
         for (int lane = 0; lane < lanes; lane++) begin
-          if (wave_active[s][lane] && lane_written[s][lane] == 0 && lane_done[s][lane] <= edge_count - 5) begin
+          if (wave_active[s][lane] && lane_written[s][lane] == 0 && lane_done[s][lane] <= edge_count - WRITEBACK_LATENCY) begin
             if (!reported) begin
               fail($sformatf("group of wave %0d starts at edge %0d while older wave %0d lane %0d waits (whole since edge %0d)",
                              wave_number[slot], edge_count, wave_number[s], lane, lane_done[s][lane]));
@@ -1319,7 +1322,7 @@ module tbl_tb;
       if (lane_written[slot][lane][comp]) begin
         fail($sformatf("wave %0d lane %0d component %0d written twice", wave_number[slot], lane, comp));
       end
-      if (lane_done[slot][lane] > edge_count - 5) begin
+      if (lane_done[slot][lane] > edge_count - WRITEBACK_LATENCY) begin
         fail($sformatf("wave %0d lane %0d component %0d at edge %0d, but its element is whole only at edge %0d",
                        wave_number[slot], lane, comp, edge_count,
                        lane_done[slot][lane] == NEVER ? -1 : lane_done[slot][lane]));
@@ -1343,10 +1346,10 @@ module tbl_tb;
         lane_last_edge[slot][lane] = edge_count;
       end
       stat_components++;
-      if (exact_latency && edge_count != lane_done[slot][lane] + 5 + comp) begin
+      if (exact_latency && edge_count != lane_done[slot][lane] + WRITEBACK_LATENCY + comp) begin
         fail($sformatf("wave %0d lane %0d component %0d at edge %0d, expected t + %0d = %0d for the return at t = %0d",
-                       wave_number[slot], lane, comp, edge_count, 5 + comp, lane_done[slot][lane] + 5 + comp,
-                       lane_done[slot][lane]));
+                       wave_number[slot], lane, comp, edge_count, WRITEBACK_LATENCY + comp,
+                       lane_done[slot][lane] + WRITEBACK_LATENCY + comp, lane_done[slot][lane]));
       end
       if (comp == count - 1 && lane_done[slot][lane] != NEVER) begin
         latency = edge_count - lane_done[slot][lane];
@@ -2738,6 +2741,7 @@ module tbl_tb;
     int b_g;
     int a_number;
     int b_number;
+    int b_expected;
     int order [$];
     if (a_above) begin
       cmd_queue.push_back(make_command(3, 1, random_base() & ~45'h1F, 32, 0, 32'h1));
@@ -2769,9 +2773,11 @@ module tbl_tb;
       fail($sformatf("older wave %0d's group ended at edge %0d, after the younger wave's second lane at %0d",
                      a_number, lane_last_edge[a_number % 64][a_lane], lane_last_edge[b_number % 64][b_second]));
     end
-    if (lane_last_edge[b_number % 64][b_second] != lane_done[b_number % 64][b_second] + 15) begin
-      fail($sformatf("younger wave's second lane: return at edge %0d, last component at %0d, expected t + 15",
-                     lane_done[b_number % 64][b_second], lane_last_edge[b_number % 64][b_second]));
+    // b's second lane returns one edge after its first and waits for two groups of four beats
+    b_expected = WRITEBACK_LATENCY - 1 + 2 * 4 + 3;
+    if (lane_last_edge[b_number % 64][b_second] != lane_done[b_number % 64][b_second] + b_expected) begin
+      fail($sformatf("younger wave's second lane: return at edge %0d, last component at %0d, expected t + %0d",
+                     lane_done[b_number % 64][b_second], lane_last_edge[b_number % 64][b_second], b_expected));
     end
   endtask
 
