@@ -81,18 +81,20 @@ section Latency.
    * - *t*
      - return in the port register
    * - *t* + 1
-     - tag lookup, entry marked returned, broadcast registered in the top and
-       the partition
+     - tag lookup, entry marked returned, broadcast registered in the top's
+       broadcast stage
    * - *t* + 2
+     - broadcast registered in the partition and in the top's due tables
+   * - *t* + 3
      - due counts updated, scheduler starts a group with the lanes that this
        update completes, ``ws_*`` registered; lane reads its descriptor and
        flag, samples the park read, or loads the park write register
-   * - *t* + 3
+   * - *t* + 4
      - park write register reaches the macro; merge and element buffer write;
        ``ws_*`` registered in the partition
-   * - *t* + 4
+   * - *t* + 5
      - unpack stage 1 reads the element buffer and the slot's format
-   * - *t* + 5 + *c*
+   * - *t* + 6 + *c*
      - component *c* at the writeback pins
 
 The coalescer makes one allocation a cycle and stalls only on
@@ -113,10 +115,11 @@ credits, together with these:
 
 - every beat is converted with its own wave's format and elements;
 - in an uncontended return (sampled with no other wave, return, group or ready
-  lane in the block) component *c* is at the pins at exactly *t* + 5 + *c*, so
-  the last is at *t* + 8;
-- every component that a return completes is at the pins by *t* + 11
-  (``CONTENDED_EDGES``).
+  lane in the block) component *c* is at the pins at exactly *t* + 6 + *c*, so
+  the last is at *t* + 9;
+- every component that a return completes is at the pins by *t* + 12
+  (``CONTENDED_EDGES``). With one lane a wave, this is a return that waits
+  for one group of another wave.
 
 Results
 -------
@@ -133,20 +136,20 @@ The run times are wall time with two threads, including Rumur's liveness pass.
      - result
    * - ``tbl_messages``
      - 2,233,472
-     - 140 s
+     - 131 s
      - no error
    * - ``tbl_pipeline``
-     - 556,544
-     - 37 s
+     - 726,016
+     - 49 s
      - no error
    * - ``tbl_messages`` with ``DROP_REUSE_RULE``
      - 216
      - 0 s
      - ownership invariant fails, as required
    * - ``tbl_pipeline`` with ``SECOND_LANE``
-     - 654,363
-     - 13 s
-     - the *t* + 11 bound fails
+     - 423,812
+     - 7 s
+     - the *t* + 12 bound fails
 
 ``run.sh`` fails when a model that must pass reports an error or a deadlock,
 when a variant that must fail does not report its expected error, and when
@@ -156,20 +159,24 @@ Findings
 --------
 
 **Writeback bound under contention.** The *t* + 11 bound does not hold when a
-younger wave's lanes wait behind an older wave's group. With two lanes in the
-younger wave the model fails the bound, and the case runs to *t* + 15. The
-interface specification, section Latency, states that a sustained stream of
-aligned 16-byte elements keeps the bound. That stream is too long for the
-model, so it was worked through by hand. One return arrives each cycle, each
-group is four beats, and so groups recur every four edges in a fixed phase to
-the wave boundary. At a boundary, the older wave's last lanes and the younger
-wave's first lanes can fall into the same group window, and one of them then
-waits a whole group more. Over the four phases the worst latency is 11, 12,
-13 or 14 edges. The sustained-stream sentence must therefore read that the
-bound there is *t* + 14 for four components, and ``FIGURE stream_latency`` must
-be held to 14. The requirement of 11 cycles without contention is met, at
-*t* + 8. No ordering of groups removes the extra wait, because a beat writes a
-single wave and the writeback has no spare beat at one wave every 16 cycles.
+younger wave's lanes wait behind an older wave's group. With one lane a wave
+such a return is at the pins by *t* + 12. With two lanes in the younger wave
+the model fails that bound, and the case runs to *t* + 16. The requirement of
+11 cycles without contention is met, at *t* + 9.
+
+The sustained stream of aligned 16-byte elements is too long for the model,
+so it was worked through by hand. One return arrives each cycle, each group is
+four beats, and so groups recur every four edges in a fixed phase to the wave
+boundary. At a boundary, the older wave's last lanes and the younger wave's
+first lanes can fall into the same group window, and one of them then waits a
+whole group more. No ordering of groups removes the extra wait, because a beat
+writes a single wave and the writeback has no spare beat at one wave every 16
+cycles. Without the broadcast stage the worst latency over the four phases was
+11, 12, 13 or 14 edges, which gave the interface specification its bound of
+*t* + 14 in the sustained stream. The stage adds one edge in every phase, so
+the four phases now give 12, 13, 14 and 15 edges. In one phase the last
+component of a return is therefore one edge later than that bound. The
+workload run's phase gives 13.
 
 **The rule on the entry after.** With ``DROP_REUSE_RULE`` set, an entry is
 allocated again while its park slot still holds a half of the previous wave
@@ -196,6 +203,10 @@ must follow it.
 - The scheduler sees the lanes that the current broadcast completes in the same
   cycle as the due-count update. Without this bypass an uncontended return
   reaches the pins one edge late.
+- The due tables take a broadcast at the same edge as the partitions, from the
+  broadcast stage's own copy. A lane is complete when its count reaches zero
+  after the broadcast that the due tables take at that edge, so two halves at
+  consecutive edges complete their lane with the second.
 - A group starts on the oldest wave that has ready lanes or is due its last
   beat, and it takes every ready lane of that wave. A wave whose last group is
   under way is not picked again.
@@ -218,13 +229,13 @@ Left out
 - At full size, the 63-entry ring, eight slots, 32 lanes, LANES_PER_CYCLE and
   the sector arithmetic. The models name sectors by entry, not by address.
 - In the pipeline model, credits, repeated tags and the lane descriptor port
-  (descriptors are written when the lane is taken, at least three edges before
+  (descriptors are written when the lane is taken, at least four edges before
   its first possible broadcast). The message model covers the first two.
 - Resets, APB and the format table contents. A format is only a name for the
   wave that wrote it.
-- The *t* + 11 bound with two lanes a wave. The pipeline model checks it with
-  one active lane a wave only, and the sustained stream is covered by the
-  working above.
+- The contended bound with two lanes a wave. The pipeline model checks
+  *t* + 12 with one active lane a wave only, and the sustained stream is
+  covered by the working above.
 
 Bench tests
 -----------
@@ -251,17 +262,18 @@ testbench case in ``tests/cases/``.
    * - ``park_bypass``
      - One straddled element, low and high entries returned at consecutive
        edges in both orders. Check the element and that components 0 to 3
-       reach the pins at *t* + 5 to *t* + 8 of the second return.
+       reach the pins at *t* + 6 to *t* + 9 of the second return.
    * - ``older_wave_group``
      - Wave A has one straddled lane with its low half returned. Wave B,
        accepted later, has two lanes in different sectors. The L1 returns B's
        first entry at edge *t*, B's second at *t* + 1 and A's high entry at
        *t* + 2. Check that A's group goes before B's second lane and that B's
-       second lane's last component is at *t* + 1 + 15.
+       second lane's last component is at *t* + 1 + 16.
    * - ``stream_phase``
      - The sustained workload started with the first return delayed by 0, 1,
        2 and 3 cycles. Check ``FIGURE stream_latency`` at each phase against
-       11, 12, 13 and 14 in some order, and never above 14.
+       12, 13, 14 and 15 in some order, and never above the specification's
+       bound of 14, which the phase at 15 breaks (see Findings).
    * - ``stale_and_duplicate``
      - Duplicates of a returned tag at the next edge and later, tags with
        each of the three older wraps, and the tag of an allocated entry

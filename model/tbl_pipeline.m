@@ -3,10 +3,11 @@ const
   SLOTS : 2;
   LANES : 2;
   COMPONENTS : 4;
-  UNCONTENDED_EDGES : 8;
+  WRITEBACK_LATENCY : 6;
+  UNCONTENDED_EDGES : WRITEBACK_LATENCY + COMPONENTS - 1;
 
   -- last component of a contended return, in edges after its sampling edge
-  CONTENDED_EDGES : 11;
+  CONTENDED_EDGES : 12;
 
   -- when true, lane 1 takes part in waves, so that one wave can need two groups
   SECOND_LANE : false;
@@ -128,6 +129,7 @@ var
   slots : array [slot_t] of slot_rec_t;
   older : slot_t;
   port : return_reg_t;
+  stage_broadcast : broadcast_t;
   top_broadcast : broadcast_t;
 
   -- scheduler
@@ -205,7 +207,7 @@ end;
 function block_quiet() : boolean;
 begin
   return !group_valid & !top_beat.valid & !part_beat.valid & !unpack_beat.valid
-         & !top_broadcast.valid & !broadcast.valid
+         & !stage_broadcast.valid & !top_broadcast.valid & !broadcast.valid
          & (forall l : lane_t do !merging[l].valid end)
          & (forall s : slot_t do !lanes_ready(s) end);
 end;
@@ -260,7 +262,7 @@ begin
           error "component of a lane that no return completed";
         end;
         if latency[s][l].uncontended
-           & latency[s][l].age != 5 + unpack_beat.comp then
+           & latency[s][l].age != WRITEBACK_LATENCY + unpack_beat.comp then
           error "uncontended component off its edge";
         end;
         if latency[s][l].uncontended & latency[s][l].age > UNCONTENDED_EDGES then
@@ -496,14 +498,24 @@ begin
   end;
 end;
 
--- tag lookup and broadcast registers
+-- broadcast stage to the partitions and the due tables
+
+procedure broadcast_stage();
+begin
+  broadcast := stage_broadcast;
+  top_broadcast := stage_broadcast;
+end;
+
+-- tag lookup
 
 procedure lookup_stage(quiet : boolean);
 var e : entry_t;
     s : slot_t;
+    b : broadcast_t;
+    left : due_t;
 begin
-  undefine broadcast;
-  broadcast.valid := false;
+  undefine stage_broadcast;
+  stage_broadcast.valid := false;
   if !port.valid then
     return;
   end;
@@ -517,14 +529,21 @@ begin
   end;
   ring[e].state := Returned;
 
-  broadcast.valid := true;
-  broadcast.entry := e;
-  broadcast.slot := s;
-  broadcast.data := port.data;
-  broadcast.uncontended := quiet;
+  b.valid := true;
+  b.entry := e;
+  b.slot := s;
+  b.data := port.data;
+  b.uncontended := quiet;
   for l : lane_t do
-    broadcast.lanes[l] := ring[e].lanes[l];
-    if ring[e].lanes[l] & slots[s].due[l] = 1 then
+    b.lanes[l] := ring[e].lanes[l];
+
+    -- the previous broadcast is still in the top's register, and its count is taken at the next edge
+    left := slots[s].due[l];
+    if top_broadcast.valid & top_broadcast.slot = s & top_broadcast.lanes[l] & left > 0 then
+      left := left - 1;
+    end;
+
+    if ring[e].lanes[l] & left = 1 then
       if latency[s][l].valid then
         error "lane completed twice";
       end;
@@ -533,7 +552,7 @@ begin
       latency[s][l].uncontended := quiet;
     end;
   end;
-  top_broadcast := broadcast;
+  stage_broadcast := b;
 end;
 
 -- coalescer
@@ -673,6 +692,8 @@ begin
   older := 0;
   undefine port;
   port.valid := false;
+  undefine stage_broadcast;
+  stage_broadcast.valid := false;
   undefine top_broadcast;
   top_broadcast.valid := false;
   group_valid := false;
@@ -760,6 +781,7 @@ ruleset returned : 0..RING; l1_ready : boolean; header : 0..9 do
 
     -- tracker
     scheduler_stage();
+    broadcast_stage();
     lookup_stage(quiet);
 
     if retire then
