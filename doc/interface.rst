@@ -432,8 +432,8 @@ Latency
 
 Let a return be sampled at edge *t* with no other return, group or wave in the
 block. Component 0 of the lanes that it completes is at the writeback pins at
-edge *t* + 5, and component *c* - 1 at edge *t* + 4 + *c*, which is at most
-*t* + 8. The shader scheduler relies on every such component being at the
+edge *t* + 6, and component *c* - 1 at edge *t* + 5 + *c*, which is at most
+*t* + 9. The shader scheduler relies on every such component being at the
 pins by edge *t* + 11 without contention.
 
 Under contention a return waits for the groups ahead of it. In a sustained

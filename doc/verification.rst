@@ -114,12 +114,12 @@ run in which they apply.
        from component 0 with one mask. Exactly one beat of a wave has
        ``last`` high, it is the wave's final beat, and a wave with no active
        lane gets it with an empty mask. A lane is written no earlier than
-       edge *t* + 5 after the return *t* that completes it, and exactly at
-       *t* + 5 + *k* for component *k* where a run asks for the uncontended
+       edge *t* + 6 after the return *t* that completes it, and exactly at
+       *t* + 6 + *k* for component *k* where a run asks for the uncontended
        latency.
    * - scheduler
      - A group includes every lane of its wave that was whole at edge
-       *e* - 5 for a group starting at edge *e*, and it starts only if no
+       *e* - 6 for a group starting at edge *e*, and it starts only if no
        older wave has such a lane waiting. This follows from the Writeback
        section together with the latency of the Latency section.
    * - APB
@@ -164,7 +164,7 @@ returns, dropped returns and APB transfers checked.
        one straddled element with its halves in either order, for eight
        formats and counts 1 to 4. Then one straddled RGBA32 element in each
        lane with its halves at consecutive edges, in both orders. Component
-       *k* must be at edge *t* + 5 + *k* of the return that completes the
+       *k* must be at edge *t* + 6 + *k* of the return that completes the
        element.
      - ``sector_latency`` (at most 11)
      - O1
@@ -245,11 +245,12 @@ returns, dropped returns and APB transfers checked.
      -
 
 The workload run sees a single phase of the sustained stream, in which
-``stream_latency`` is 12, and holds it to the contended bound of 14. The
+``stream_latency`` is 13, and holds it to the contended bound of 14. The
 protocol model's ``stream_phase`` case (first return delayed by 0 to 3
 cycles) gives no other phase with this L1 model. The L1 sends one return a
 cycle, so the returns queue behind a delayed first one and the whole
-stream moves by the delay.
+stream moves by the delay. Note that the worst of the four phases reaches 15
+(protocol model reference, section Findings), which this run cannot show.
 
 Edge values
 ^^^^^^^^^^^
@@ -291,13 +292,13 @@ of these runs.
    * - ``park_bypass``
      - ``latency``
      - Low and high halves at consecutive edges in both orders, in each of
-       the 32 lanes, with components 0 to 3 exactly at *t* + 5 to *t* + 8
+       the 32 lanes, with components 0 to 3 exactly at *t* + 6 to *t* + 9
        of the second half.
    * - ``older_wave_group``
      - ``slots``
      - Wave B's two lanes return at *t* and *t* + 1 and wave A's high half
        at *t* + 2. A's group must end before B's second lane, and B's
-       second lane's last component must be at exactly *t* + 16. The case
+       second lane's last component must be at exactly *t* + 17. The case
        runs with A in slot 0 and in slot 1.
    * - ``stream_phase``
      - ``workload``
@@ -350,7 +351,7 @@ now catches each, numbered as in the default draw of the current RTL.
      - SNORM32 magnitude low-bits test stuck at 1 in lane 28
      - ``formats``
      - negative powers of two in every lane
-   * - top 14, 97
+   * - top 14
      - reset and clear of the scheduler's age matrix ``older``
      - ``slots``
      - older waves in higher slots ready with younger ones
@@ -378,7 +379,7 @@ now catches each, numbered as in the default draw of the current RTL.
    * - top, control
      - 18 of 20
      - 19 of 20
-     - 102
+     - 103
 
 The following survivors change no output that the specification gives a
 meaning to, so no test can show them.
@@ -393,7 +394,7 @@ meaning to, so no test can show them.
   *o* + *j* >= 32. Those lie beyond the element's size and are not read by
   the conversion. Only a broadcast of another entry to a whole element,
   which the top never sends, would show it at the partition's ports.
-- ``!first_half`` stuck at 1 in the element buffer write enable (top 102).
+- ``!first_half`` stuck at 1 in the element buffer write enable (top 103).
   A first half is then also written to the element buffer. The second half
   is always written later, before the lane can be in a beat's mask, so the
   partial element reaches only ``wb_*_data`` of lanes whose mask bit is
