@@ -225,9 +225,11 @@ the spine do not fit in 600 ps together.
 The stage costs one edge of latency. Without contention the last component is
 at the pins by edge 9, inside the 11 that the shader scheduler needs. The
 sustained stream was never bound by 11: one wave every 16 cycles leaves no
-spare beat, and the specification states 14 under contention (design review
-R4). The broadcast stage delays the tracker's view of the broadcast by the same
-edge, so ``ws_*`` and the writeback control stay in step with the partitions.
+spare beat (design review R4), and its worst phase, where a wave's first lanes
+wait for the previous wave's final group, goes from edge 14 to edge 15 with
+the stage, which the specification now states. The broadcast stage delays the
+tracker's view of the broadcast by the same edge, so ``ws_*`` and the
+writeback control stay in step with the partitions.
 
 Sizes
 -----
