@@ -7,9 +7,7 @@
 utl::set_metrics_stage "globalroute__{}"
 source $::env(SCRIPTS_DIR)/load.tcl
 erase_non_stage_variables grt
-# the pre-tree constraints, which hold no reference register, since OpenSTA fails after such an input
-# delay is replaced (ORD-2018 when the constraints were read again over 4_cts.sdc)
-load_design 4_cts.odb 3_place.sdc
+load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -28,15 +26,10 @@ if {$::env(TOP_RESISTANCE_AWARE)} {
   lappend layer_args -resistance_aware
 }
 log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layer_args
-estimate_parasitics -global_routing
-
-# The constraints are read again on the routed wires. The tree stage read them before its wires were
-# estimated, and its reference register for the port budgets came out 35.7 ps after the mean clock
-# arrival at the slow corner and 21.4 ps before it at the fast one (r23 trial), so that hold repair
-# put about 100 ps of hold cells behind cmd_data inputs that needed under 10.
-set ::clock_tree_built 1
-source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+# the cells' slow-corner limit on every pin, beside the partition views' own limit on their inputs
+# (before either, r19 put a BUFx16f into six partition pins over 280 um, 1,582 ps at the far pin)
+set_max_transition 320 [current_design]
 estimate_parasitics -global_routing
 puts "first route:"
 report_worst_slack -max
