@@ -28,7 +28,7 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=latency", "+test=formats", "+test=straddle", "+test=stress", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=apb", "+test=slots"]
+    "plusargs": ["+test=workload", "+test=latency", "+test=formats", "+test=straddle", "+test=stress", "+test=core_reset", "+test=apb_reset", "+test=both_resets", "+test=apb", "+test=slots", "+test=phases"]
   },
   "spec": "doc/interface.rst",
   "model": "model/tbl_ref.py",

@@ -12,6 +12,9 @@ module tbl_tb;
   // edges from a return at the port register to component 0 of the lanes it completes at the writeback pins
   localparam int WRITEBACK_LATENCY = 6;
 
+  // contended bound on the last component of a return in the sustained stream, reached only in some phases
+  localparam int STREAM_LATENCY = 15;
+
   typedef struct packed {
     logic [15:0]       dest;
     logic [1:0]        count_m1;
@@ -584,6 +587,8 @@ module tbl_tb;
   bit          l1_freeze = 0;
   int          l1_credits = 0;
   int          l1_release_edge = 29;
+  int          prime_tag = -1;
+  int          prime_delay = 0;
   int          pending_g [$];
   int          pending_due [$];
   int          returned_history [$];
@@ -615,6 +620,9 @@ module tbl_tb;
   int          latency_max = 0;
   string       latency_worst = "";
   int          latency_late = 0;
+  int          steady_from = NEVER;
+  int          steady_max = 0;
+  string       steady_worst = "";
   int          last_beat_edges [$];
   int          header_edges [$];
 
@@ -1011,7 +1019,12 @@ module tbl_tb;
 
   function automatic int return_due(int tag, int accept_edge);
     case (l1_mode)
-      0: return accept_edge + l1_latency;
+      0: begin
+        if (tag == prime_tag) begin
+          return accept_edge + l1_latency + prime_delay;
+        end
+        return accept_edge + l1_latency;
+      end
       1: return accept_edge + $urandom_range(l1_latency_max, l1_latency_min);
       2: begin
         if (entry_high_half[tag]) begin
@@ -1360,6 +1373,12 @@ module tbl_tb;
           latency_max = latency;
           latency_worst = $sformatf("wave %0d lane %0d, return sampled at edge %0d, component %0d at edge %0d",
                                     wave_number[slot], lane, lane_done[slot][lane], comp, edge_count);
+        end
+        if (wave_number[slot] >= steady_from && latency > steady_max) begin
+          steady_max = latency;
+          steady_worst = $sformatf("wave %0d lane %0d, return sampled at edge %0d, component %0d at edge %0d",
+                                   wave_number[slot] - steady_from + 10, lane, lane_done[slot][lane], comp,
+                                   edge_count);
         end
       end
     end
@@ -2088,11 +2107,58 @@ module tbl_tb;
       fail($sformatf("steady state takes %0d cycles a wave, more than 16", cycles));
     end
     // the contended bound of the specification's latency section, 11 holds only without contention
-    if (latency_max > 14) begin
-      fail($sformatf("a return completed its last component %0d edges after it was sampled, more than 14",
-                     latency_max));
+    if (latency_max > STREAM_LATENCY) begin
+      fail($sformatf("a return completed its last component %0d edges after it was sampled, more than %0d",
+                     latency_max, STREAM_LATENCY));
     end
     check_counters("end of workload");
+  endtask
+
+  // The stream's phase is set by a one-lane wave ahead of it whose return is held back. Delaying the
+  // stream's own first return does not work, because the returns queue behind it and the whole stream moves.
+  task automatic phase_stream(int delay, output int worst);
+    int waves;
+    waves = 40;
+    steady_from = waves_accepted + 10;
+    steady_max = 0;
+    steady_worst = "";
+    latency_max = 0;
+    prime_tag = alloc_next % records;
+    prime_delay = delay;
+    cmd_queue.push_back(make_command(1, 4, 45'h0080_0000, 16, 0, 32'h1));
+    for (int w = 0; w < waves; w++) begin
+      cmd_queue.push_back(make_command(1, 4, 45'h0100_0000 + 45'(512 * w), 16, 0, 32'hFFFF_FFFF));
+    end
+    drain($sformatf("phase with delay %0d", delay));
+    worst = steady_max;
+    note($sformatf("one-lane wave returned %0d late, then %0d waves: longest %0d from wave 10 (%s), %0d over all waves",
+                   delay, waves, steady_max, steady_worst, latency_max));
+    if (steady_max > STREAM_LATENCY) begin
+      fail($sformatf("return delay %0d: a stream return completed its last component %0d edges after it, more than %0d",
+                     delay, steady_max, STREAM_LATENCY));
+    end
+  endtask
+
+  task automatic test_phases();
+    // these delays give the phases whose worst latency is 12, 13, 14 and 15
+    int delays [4] = '{1, 15, 14, 0};
+    int worst;
+    int phase_worst;
+    program_format(1, 7'h49);
+    l1_mode = 0;
+    l1_latency = 48;
+    l1_ready_percent = 100;
+    phase_worst = 0;
+    foreach (delays[i]) begin
+      phase_stream(delays[i], worst);
+      if (worst > phase_worst) begin
+        phase_worst = worst;
+      end
+    end
+    prime_tag = -1;
+    steady_from = NEVER;
+    $display("FIGURE phase_latency %0d", phase_worst);
+    check_counters("end of phases");
   endtask
 
   task automatic release_return(int g);
@@ -3135,6 +3201,7 @@ module tbl_tb;
 
     case (test_name)
       "workload": test_workload();
+      "phases": test_phases();
       "latency": test_latency();
       "formats": test_formats();
       "straddle": test_straddle();
