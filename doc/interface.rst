@@ -440,8 +440,10 @@ Under contention a return waits for the groups ahead of it. In a sustained
 stream of aligned 16-byte elements with four components, one wave every 16
 cycles leaves no spare beat, and a wave's first lanes can wait for the
 previous wave's final group. The last component of a return is then at the
-pins by edge *t* + 14. Where the groups fall against the wave boundary depends
-on the phase of the stream, so the bound is reached only in some phases.
+pins by edge *t* + 15. Where the groups fall against the wave boundary depends
+on the phase of the stream, so the bound is reached only in some phases. The
+register between the tag lookup and the partitions adds one edge to the
+latency in every phase.
 
 Throughput
 ^^^^^^^^^^

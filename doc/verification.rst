@@ -40,12 +40,13 @@ across each other.
        ``l1_req_ready`` high with a set probability or low for long periods,
        and returns sectors after a fixed round trip, a random latency, a
        latency per half of a straddled element, as pairs of halves a set
-       number of cycles apart, or when the run releases them. A run can also
-       give a list of allocations, which are then returned one a cycle in that
-       order, each once its request has been accepted. It sends only against a
-       credit, counts credits from edge *r* + 16 and can add duplicate and
-       stale-wrap returns with corrupted data, at random or with a chosen tag
-       at a chosen edge.
+       number of cycles apart, or when the run releases them. With the fixed
+       round trip, one chosen return can be held back by a set number of
+       cycles. A run can also give a list of allocations, which are then
+       returned one a cycle in that order, each once its request has been
+       accepted. It sends only against a credit, counts credits from edge
+       *r* + 16 and can add duplicate and stale-wrap returns with corrupted
+       data, at random or with a chosen tag at a chosen edge.
    * - sector memory
      - Gives every 32-bit word a value from a hash of its word address. About
        one word in three is taken from a table of edge values (zeros, ones,
@@ -156,7 +157,7 @@ returns, dropped returns and APB transfers checked.
      - 40 waves of RGBA32 FLOAT, stride 16 from a 32-byte aligned base, all
        lanes, four components, L1 round trip 48 cycles with ready always high.
        The steady state is taken over the last beats of waves 10 to 39.
-     - ``wave_cycles`` (at most 16), ``stream_latency`` (at most 14)
+     - ``wave_cycles`` (at most 16), ``stream_latency`` (at most 15)
      - O1, O4, B4, R4
    * - ``latency``
      - One wave at a time with its returns released one by one and nothing
@@ -243,14 +244,47 @@ returns, dropped returns and APB transfers checked.
        is run with the older wave in the lower and in the higher slot.
      -
      -
+   * - ``phases``
+     - Four streams, one after the other from an idle block. Each is a
+       one-lane RGBA32 wave followed by the 40 waves of the workload run,
+       with the one-lane wave's return held back by 1, 15, 14 and 0 cycles
+       beyond the round trip of 48. Every return of waves 10 to 40 of a
+       stream must have its last component at the pins by *t* + 15.
+     - ``phase_latency`` (at most 15)
+     - R4
 
 The workload run sees a single phase of the sustained stream, in which
-``stream_latency`` is 13, and holds it to the contended bound of 14. The
-protocol model's ``stream_phase`` case (first return delayed by 0 to 3
-cycles) gives no other phase with this L1 model. The L1 sends one return a
-cycle, so the returns queue behind a delayed first one and the whole
-stream moves by the delay. Note that the worst of the four phases reaches 15
-(protocol model reference, section Findings), which this run cannot show.
+``stream_latency`` is 13. Delaying the stream's own first return gives no
+other phase, because the L1 sends one return a cycle and the whole stream
+moves by the delay. The ``phases`` run therefore shifts the stream with a
+separate one-lane wave ahead of it. Its four delays were chosen from a sweep
+of 0 to 23 cycles, which gave no phase outside these four. The run prints the
+worst latency of each stream and ``phase_latency``, the worst of the four.
+
+.. list-table:: Sustained-stream phases, ``phases`` run
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - return delay (cycles)
+     - worst from wave 10 (edges)
+     - worst over all waves (edges)
+   * - 1
+     - 12
+     - 12
+   * - 15
+     - 13
+     - 16
+   * - 14
+     - 14
+     - 16
+   * - 0
+     - 15
+     - 15
+
+In every phase the worst figure is first reached by lane 0 of wave 10. The
+first waves of a stream are not held to the bound, because the held return
+is contention outside the sustained stream. They reach 16 edges in this run
+and 17 in the sweep (delays of 19 to 22 cycles).
 
 Edge values
 ^^^^^^^^^^^
@@ -301,8 +335,9 @@ of these runs.
        second lane's last component must be at exactly *t* + 17. The case
        runs with A in slot 0 and in slot 1.
    * - ``stream_phase``
-     - ``workload``
-     - Not run as a case (see the note after the runs table).
+     - ``phases``
+     - The four phases of the sustained stream, set by a one-lane wave
+       whose return is held back (see the note after the runs table).
    * - ``stale_and_duplicate``
      - ``stress``
      - A duplicate at the next edge and 5 edges later, the three other
@@ -451,4 +486,3 @@ What is not checked
   coalescer once held a wave's last request until the next wave's first
   allocation, which a full tracker refuses. The coalescer now closes that
   entry on its own in such a cycle, but the case keeps its order.
-- Sustained-stream phases other than the one that the workload run takes.
