@@ -13,7 +13,10 @@ Latency and Throughput.
 Figures in this manual come from the final run r22 (RTL of ``2d5a773``, flow
 of ``9b27833``), taken from its final database, its whole sign-off run and the
 flat clock report on its final netlists and extracted parasitics. The
-partition's layout is that of r15, signed off again in r19.
+partition's layout is that of r15, signed off again in r19. The partition's
+port budgets and input slew limit are those of the present constraints,
+which were written for the broadcast stage after r22, and r22 was not built
+to them.
 
 Outline
 -------
@@ -310,6 +313,50 @@ functional mode the block's constraints give ``scan_in`` 100 ps and
 asynchronous at its pin and is timed only to its synchronizer, within one
 ``clk`` period and with no hold check.
 
+Partition port budgets
+----------------------
+
+The ports of the partition copies are internal to the block. Their budgets
+bind the top's layout and the partition's, and they count from the mean clock
+arrival at the partition's registers. Every input is timed for hold against
+its minimum.
+
+.. list-table:: Port budgets of ``tbl_part``
+   :header-rows: 1
+
+   * - ports
+     - mode
+     - maximum
+     - minimum
+   * - ``bc_*``, ``ds_*``, ``wv_*``, ``ws_*``, ``rst_n`` in
+     - functional and shift
+     - 450 ps
+     - 70 ps
+   * - ``wb_*`` out
+     - functional and shift
+     - 500 ps
+     - 0 ps
+   * - ``scan_in*`` in, ``scan_out*`` out
+     - functional
+     - 350 ps, 500 ps
+     - 0 ps
+   * - ``scan_in*`` in, ``scan_out*`` out
+     - shift
+     - 5,500 ps
+     - 0 ps
+
+Every input in the first row is driven by a top register. The broadcast
+(``bc_*``) is registered in the tracker after the tag lookup, so it crosses
+the spine in a cycle of its own with the same budget as the other spine
+inputs. That register adds one edge between ``ret_*`` and ``wb_*``, which the
+interface specification includes in its section Latency.
+
+Every partition input except ``clk`` is timed at an input slew of 100 ps. The
+partition's Liberty views carry that value as the ``max_transition`` of each
+of those pins, so that the top's repair and sign-off hold the spine's drive
+to it. The limit and these budgets are internal to the block. They add no
+condition at the block's pins, and integration has nothing to keep for them.
+
 Supplies and IR drop
 --------------------
 
@@ -319,8 +366,8 @@ straps of one net are 5.0 um apart, with ``VSS`` centred at x = 3.08 + 5k um
 and ``VDD`` at x = 5.48 + 5k um (k = 0 to 109). Below them, horizontal M8
 straps of 0.48 um at a 1.04 um pitch, alternating between the nets, cover
 the whole die and are joined to each M9 strap of their net by V8 arrays. The
-M8 straps carry no pins, so the chip grid connects to the block on the M9
-straps only.
+chip grid connects to the block on the M9 straps. The M8 straps are pins in
+the block's abstract only (section Hand-off views).
 
 Inside the block, M7 straps every 20 um join M8 to the partitions' M6 supply
 pins and to the M5 and M6 straps of the spine and margins, with rails on M1
@@ -461,8 +508,13 @@ chains of the final netlist with 102,708 bits compared and no mismatch.
 Hand-off views
 --------------
 
-``make handoff`` writes the hand-off views to ``build/handoff``. The netlists,
-parasitics and constraints come in one file for each level.
+``make handoff RUN=r22`` writes the hand-off views of both levels' final
+databases to ``build/handoff``. ``RUN`` names the run and is written into the
+first line of every SDC, and the target fails without it.
+``HANDOFF_CONSTRAINTS`` names the constraints folder that the SDCs and the
+budget table are written from (``constraints`` by default), so that a
+hand-off of an earlier run can be written with the constraints that the run
+was built to.
 
 .. list-table:: Hand-off contents
    :header-rows: 1
@@ -470,9 +522,10 @@ parasitics and constraints come in one file for each level.
    * - file
      - content
    * - ``tbl_top.lef``
-     - abstract of the whole block, with its outline, pins and obstructions
+     - abstract of the whole block
    * - ``tbl_top_slow.lib``, ``tbl_top_typical.lib``, ``tbl_top_fast.lib``
-     - timing views of the whole block
+     - timing models of the whole block in the functional mode, one session a
+       corner
    * - ``tbl_top.gds``
      - the assembled layout, with the partitions' layout merged in
    * - ``tbl_part.lef``, ``tbl_part.gds``
@@ -488,14 +541,147 @@ parasitics and constraints come in one file for each level.
        ``tbl_part.shift.sdc``
      - stand-alone constraints of each level in the functional and shift modes
    * - ``budgets.rst``
-     - the port budgets
+     - the port budgets of both levels
    * - ``SHA256SUMS``
      - checksums of every file above
 
-To time the whole block flat, the partition's netlist and parasitics are read
-under each of the eight copies. The partition's views carry no layout for the
-park buffers, so the GDS holds them as empty cells named
+A chip that places the block as a macro needs its abstract, its timing
+models and the block's port budgets. The netlists, parasitics, constraints
+and the partition's views serve timing of the block itself, at either level
+or flat. To time the whole block flat, the partition's netlist and parasitics
+are read under each of the eight copies. The partition's views carry no
+layout for the park buffers, so the GDS holds them as empty cells named
 ``fakeregfile_64x64``.
+
+Abstract
+^^^^^^^^
+
+``tbl_top.lef`` describes the block as one macro of 553.0 x 276.5 um with its
+1,700 signal pins at the positions of section Pins. M1 to M7 are blocked over
+the whole block. ``VDD`` and ``VSS`` have pins on both their M8 and their M9
+straps, which are the only shapes above M7. The block's own database gives
+pins on M9 only, and the abstract adds the M8 straps so that a chip router
+sees every shape above M7 as supply.
+
+Timing models
+^^^^^^^^^^^^^
+
+The models of the whole block are written from the final netlist and
+parasitics under the functional constraints, with each partition read
+through its own view of the same corner. The shift mode has no model and is
+timed with the stand-alone constraints. Like the partition's views, the
+models are written without the clock driver and with zero source latency, so
+their arcs start at the ``clk`` and ``pclk`` pins. Their own slack therefore
+differs from the sign-off's.
+
+.. list-table:: Worst slack of ``tbl_top``, functional mode (r22)
+   :header-rows: 1
+
+   * - corner
+     - model setup / hold
+     - sign-off setup / hold
+   * - slow
+     - 6.09 / 23.08 ps
+     - 1.42 / 20.77 ps
+   * - typical
+     - 107.87 / 13.01 ps
+     - 105.30 / 11.61 ps
+   * - fast
+     - 158.81 / 1.72 ps
+     - 157.20 / 1.72 ps
+
+The models see the partitions only through the partition's views, as the
+block's sign-off does.
+
+Stand-alone constraints
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The four SDCs are the block's own constraints with the sign-off's procedures
+taken out, and they need nothing but the hand-off and the kit. The sign-off
+counts every port delay from the mean clock arrival at the level's
+registers and finds the register nearest that mean in each corner's session.
+The stand-alone SDCs name that register's clock pin for each corner and
+select it by the Tcl variable ``tbl_corner`` (``slow``, ``typical`` or
+``fast``). The variable must be set before the SDC is read. Both levels are
+read with the kit's cell libraries of one corner, the top with the
+partition's view of that corner and the partition with the park buffer's
+Liberty view from the platform.
+
+.. code-block:: tcl
+
+   set tbl_corner slow
+   read_liberty tbl_part_slow.lib
+   read_verilog tbl_top.v
+   link_design tbl_top
+   read_spef tbl_top.spef
+   read_sdc tbl_top.func.sdc
+
+With ``tbl_corner`` set, each SDC gave the sign-off's worst setup and hold
+slack to 0.00 ps at every corner on r22. Without it, as in a session of
+several corners, each clock takes the one register that stays nearest the
+mean over all three corners. In r22 that register was within 0.02 to
+2.12 ps of the mean (the widest is ``clk`` in the top's shift mode), and the
+worst slacks moved by -1.21 to +2.62 ps. The top's functional setup at the
+slow corner came out 0.25 ps instead of 1.42 ps. Timing that stands in for
+the sign-off must set ``tbl_corner``. A comment above each reference pin
+gives the clock's mean arrival at every corner.
+
+Budget table
+^^^^^^^^^^^^
+
+``budgets.rst`` holds two tables, ``Port budgets of tbl_top (ps)`` and
+``Port budgets of tbl_part (ps)``, with the minimum and maximum input and
+output delay of every port group in each mode. The block's rows are taken
+from the sign-off's port limits and agree with section Port budgets. The
+partition's rows are taken from the constraints that the hand-off was
+written with. The file is generated and stays with the hand-off folder, and
+a chip document can pull it in with ``.. include:: budgets.rst`` from a copy
+of that folder.
+
+The hand-off of r22 was written with the constraints of r22, which predate
+the budgets of section Partition port budgets. Its partition table holds
+600 / 25 ps for ``bc_*`` and 350 / 25 ps for the other spine inputs, and its
+partition views carry no input slew limit.
+
+Checks
+^^^^^^
+
+``SHA256SUMS`` is in the format of ``sha256sum``, so a copy of the folder
+can be checked with ``sha256sum -c SHA256SUMS`` inside it. ``make handoff``
+checks its own output as it writes it, and a check that fails stops the
+target.
+
+.. list-table:: Checks in ``make handoff``
+   :header-rows: 1
+
+   * - check
+     - what must hold
+     - r22
+   * - ``tbl_top_*.lib``
+     - as many signal pins as the netlist has ports, at every corner
+     - 1,700 of 1,700
+   * - ``tbl_top.lef``
+     - read back by the LEF reader with 1,700 signal pins, ``VDD`` and
+       ``VSS`` on M8 and M9, M1 to M7 blocked over the whole block
+     - pass
+   * - SDCs
+     - each level, mode and corner read alone with ``tbl_corner`` set gives
+       the sign-off's worst setup and hold slack within 0.1 ps
+     - 0.00 ps in all 12
+   * - the folder, last
+     - each of the 19 views present, not empty, listed in ``SHA256SUMS`` and
+       matching its checksum, and every other listed file present and
+       matching
+     - pass
+
+``make handoff-bad-case`` checks the folder check itself. The real hand-off
+must pass first. The target then links a copy, removes ``tbl_top.lef``,
+empties ``tbl_top_fast.lib``, and must fail with exactly those two faults. On
+r22 it failed as required::
+
+   tbl_top.lef is missing
+   tbl_top_fast.lib is empty
+   hand-off check failed: 2 fault(s) in build/handoff_bad
 
 Estimates
 ---------
@@ -517,18 +703,20 @@ What was not checked
   draws the park buffers empty, and an own check places every one of them on
   such a pad. The partition alone is signed off (SIGNOFF PASS).
 - Flat timing across both levels fails setup at the slow corner by 58.9 ps
-  on 131 endpoints, all inside the partitions behind their input pins. The
-  partition's timing view has scalar constraints written for a
-  ``BUFx4_ASAP7_75t_R`` at each input, while the top delivers up to 252.7 ps
-  of slew there. The block's own sign-off, and any timing on its Liberty
-  views, read the partitions through that view and do not see the miss.
-  Outside the partition the broadcast group uses 733.6 ps against a 600 ps
-  budget and the writeback outputs 545.7 ps against 500 ps.
+  on 131 endpoints in r22, all inside the partitions behind their input
+  pins. The partition's timing view of r22 has scalar constraints written for
+  a ``BUFx4_ASAP7_75t_R`` at each input, while the top delivers up to
+  252.7 ps of slew there. The block's own sign-off, and any timing on its
+  Liberty views, read the partitions through that view and do not see the
+  miss. Outside the partition the broadcast group uses 733.6 ps against the
+  600 ps budget of r22 and the writeback outputs 545.7 ps against 500 ps.
+  The present views are timed at the 100 ps input slew that they also carry
+  as a limit, and flat timing has not yet been run on a layout built to
+  them.
 - The top's margins are thin, with setup +1.4 ps at the slow corner on an
   input port path (``cmd_data[105]``) and hold +1.7 ps at the fast corner.
 - The clock report reading the top from its database alone was not run.
 - The kit has no antenna rules, so antennas were not checked.
 - IR drop is static only. Power comes from a simulation without cell delays,
   so glitch power is left out.
-- The hand-off run of r22 did not yet hold the block's LEF and Liberty views,
-  and no figure in this manual was taken from them.
+- The timing models of the whole block were not compared with flat timing.
