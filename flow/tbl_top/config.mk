@@ -53,6 +53,9 @@ export PLACE_DENSITY = 0.45
 # the ports get BUFx2: left to choose, the resizer took the HB3xp67 delay cell for 1,416 of the top's ports
 # (in r22 132 ps at a writeback output pin of the top and 87 ps behind each broadcast input of a partition)
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx2_ASAP7_75t_R
+# global placement diverged at the default step bound once the ports had BUFx2 (GPL-0307 at 37 %
+# more wire, r23), so the step is held lower
+export MAX_PLACE_STEP_COEF = 1.03
 export PRE_IO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_pins.tcl
 # the detailed placement improver cannot assign fenced cells to row segments (DPL-0400)
 export ENABLE_DPO = 0
