@@ -26,23 +26,23 @@ reason = "scan flops are swapped in and the four chains are stitched by placemen
 
 [[timing.port]]
 name = "bc_*"
-input_ns = [0.025, 0.600]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = "ds_*"
-input_ns = [0.025, 0.350]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = "wv_*"
-input_ns = [0.025, 0.350]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = "ws_*"
-input_ns = [0.025, 0.350]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = "rst_n"
-input_ns = [0.025, 0.350]
+input_ns = [0.070, 0.450]
 
 [[timing.port]]
 name = "wb_*"
