@@ -331,10 +331,11 @@ due tables see the broadcast, as they were computed from the lookup before.
      - The requirement of *t* + 11 without contention is still met, at
        *t* + 9. The specification, the plan, the verification plan and the
        pipeline model must carry *t* + 6, *t* + 5 + *c*, *t* + 9 and *t* + 15
-       before the changed RTL is signed off. The ``bc_*`` budget of 600 ps can
-       stay, because the partition's views were timed with it and the top's
-       share is now a register and the spine. Its derivation in the plan must
-       say so.
+       before the changed RTL is signed off. The ``bc_*`` budget of 600 ps
+       could stay, since the top's share is now a register and the spine.
+       The plan derives every spine input's budget again for the stage
+       instead (450 ps maximum, 70 ps minimum), together with the input slew
+       that the views carry (plan, Partition port budgets).
      - ``signoff`` design and bench checks with the bench's writeback
        latency at six edges: every run passes, ``wave_cycles`` 16,
        ``stream_latency`` 13, ``sector_latency`` 9
