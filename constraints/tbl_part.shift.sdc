@@ -13,10 +13,11 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-# The inputs are timed at the slew that the top's spine delivers, and the views carry it to the top as a
-# limit on each input pin: a BUFx8 every 120 um of M4 arrives at a pin with about 110 ps at the slow corner.
+# The slew that the top's spine may deliver is a limit on every input, which the views carry to the top:
+# a BUFx8 every 120 um of M4 arrives at a pin with about 110 ps at the slow corner.
 set ::partition_input_slew 100
-set_input_transition $::partition_input_slew [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+set_max_transition $::partition_input_slew [all_inputs -no_clocks]
 # the views are written without the clock driver, because write_timing_model adds it to every arc
 if {![info exists ::writing_views]} {
   set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [get_ports clk]
