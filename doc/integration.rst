@@ -351,7 +351,7 @@ the spine in a cycle of its own with the same budget as the other spine
 inputs. That register adds one edge between ``ret_*`` and ``wb_*``, which the
 interface specification includes in its section Latency.
 
-Every partition input except ``clk`` is timed at an input slew of 100 ps. The
+Every partition input except ``clk`` has a slew limit of 100 ps. The
 partition's Liberty views carry that value as the ``max_transition`` of each
 of those pins, so that the top's repair and sign-off hold the spine's drive
 to it. The limit and these budgets are internal to the block. They add no
@@ -710,9 +710,8 @@ What was not checked
   Liberty views, read the partitions through that view and do not see the
   miss. Outside the partition the broadcast group uses 733.6 ps against the
   600 ps budget of r22 and the writeback outputs 545.7 ps against 500 ps.
-  The present views are timed at the 100 ps input slew that they also carry
-  as a limit, and flat timing has not yet been run on a layout built to
-  them.
+  The present views carry a 100 ps slew limit on the partition's inputs,
+  and flat timing has not yet been run on a layout built to them.
 - The top's margins are thin, with setup +1.4 ps at the slow corner on an
   input port path (``cmd_data[105]``) and hold +1.7 ps at the fast corner.
 - The clock report reading the top from its database alone was not run.

@@ -294,9 +294,14 @@ top. Budgets count from the mean clock arrival at the partition's registers.
      - as the spine's ports in functional mode; 5,500 ps in shift mode, the
        die's 5,000 ps and the spine
 
-The inputs are timed at an input slew of 100 ps, and the partition's timing
-views carry it as the slew limit of every input pin but the clock, so that the
-top's repair and sign-off hold the spine to it. A BUFx8 reaches a pin 120 um
+Every input but the clock has a slew limit of 100 ps, which the partition's
+timing views carry to the top, so that the top's repair and sign-off hold the
+spine to it. The inputs are driven by a BUFx4 in the partition's own timing,
+as the sign-off's port rule requires, and the views are written with that
+driver, which leaves their hold constraints on the safe side and their setup
+constraints a few picoseconds short of a 100 ps slew; flat timing measures
+the difference. Run r23 timed the inputs at a 100 ps input transition
+instead, which the sign-off's port rule rejects. A BUFx8 reaches a pin 120 um
 of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
 98 ps), in a stage of about 67 ps, so a repeater every partition pitch
 (138 um) meets the limit. The 40 ps tried in r22 would need a repeater every
