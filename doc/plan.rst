@@ -298,9 +298,10 @@ Every input but the clock has a slew limit of 100 ps, which the partition's
 timing views carry to the top, so that the top's repair and sign-off hold the
 spine to it. The inputs are driven by a BUFx4 in the partition's own timing,
 as the sign-off's port rule requires, and the views are written with that
-driver, which leaves their hold constraints on the safe side and their setup
-constraints a few picoseconds short of a 100 ps slew; flat timing measures
-the difference. Run r23 timed the inputs at a 100 ps input transition
+driver. Against a 100 ps slew this leaves their hold constraints about 18 ps
+on the safe side and their setup constraints about 20 ps short (``bc_mask[3]``
+at the slow corner: setup -193.6 ps against -175.1 ps), which flat timing
+measures. Run r23 timed the inputs at a 100 ps input transition
 instead, which the sign-off's port rule rejects. A BUFx8 reaches a pin 120 um
 of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
 98 ps), in a stage of about 67 ps, so a repeater every partition pitch
