@@ -256,7 +256,7 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      - 29,858 partition, synthesized
      - 5,431 partition
    * - r24
-     - partition only, a BUFx4 driving every input and the 100 ps as its slew limit; whole sign-off run (27 pass, FAIL on the folder's stale run record only)
+     - partition only, a BUFx4 driving every input and the 100 ps as its slew limit; whole sign-off run SIGNOFF PASS (29 checks, in the main build at ``065e745``)
      - ``a8d6686``
      - +9.0
      - 0

@@ -136,7 +136,9 @@ broadcast stage makes them 9 and 13). Setup +9.0 ps, hold +7.7 ps, IR drop
 0.45 % on each rail, power 69.4 mW. No input has a hold cell behind it;
 963 hold cells, hold share 1.81 %, start utilization 50.5 %. Floorplan,
 clock report (insertion 260.8 to 317.1 ps slow, skew 67.9 ps slow, 54.5 ps
-fast) and scan flush pass. Its views differ from r23's at the broadcast
+fast) and scan flush pass. Moved into the main build, its whole sign-off run at commit ``065e745``,
+against the run record that r23 had written, gave SIGNOFF PASS tbl_part
+with 29 checks, record among them. Its views differ from r23's at the broadcast
 inputs by the driver: ``bc_mask[3]`` setup -193.6 ps and hold 221.1 ps at
 the slow corner. The top was not built on them.
 

@@ -27,14 +27,13 @@ most *t* + 9 without contention, *t* + 15 in the sustained stream's worst
 phase instead of *t* + 14). The change was reviewed (design review R7 to
 R10), and the bench, the protocol model and the specification follow it.
 
-- **Partition**: the constraints of this commit (a BUFx4 driving every
-  input, and the spine's 100 ps as each input's slew limit, carried by the
-  views) were built as r24 in a build folder of their own. Its whole
-  sign-off run passed 27 checks and gave **SIGNOFF FAIL** on the record
-  check alone, because that folder's run record still held r22's latency
-  figures (8 and 12 cycles against the stage's 9 and 13). r23's partition,
-  timed at an input transition instead of a driving cell, failed the
-  sign-off's sdc check and is superseded.
+- **Partition**: **SIGNOFF PASS tbl_part** (29 checks pass; setup +9.0 ps,
+  hold +7.7 ps, IR drop 0.45 %), on the layout of r24, built on the
+  constraints of this commit (a BUFx4 driving every input, and the spine's
+  100 ps as each input's slew limit, carried by the views) and signed off in
+  the main build at commit `065e745`. r23's partition, timed at an input
+  transition instead of a driving cell, failed the sign-off's sdc check and
+  is superseded.
 - **Top**: built as r23 on r23's partition views (flow of `f2bed99`). Its
   whole sign-off run gives **SIGNOFF FAIL** (26 checks pass; slack fails on hold, -8.2 ps at 13 `cmd_data` inputs at the slow corner; levels fails because r23's partition run failed its sdc check; drc is open under its `tool:` row, 983 M4.W.3 markers, all on the park buffers' supply pads). **Setup passes at +4.3 ps**. The top of this commit,
   on r24's views, is not built yet.
@@ -59,7 +58,7 @@ Every open failure has a row in `signoff/pending`.
 | channels between partitions | 12 um | 10 um | r07 |
 | static IR drop, partition / top | 1 % / 2 % | partition 0.45 % VDD, 0.45 % VSS; top 1.26 % VDD, 1.39 % VSS (sign-off; estimates) | r24; r23 |
 | DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3, all on the park buffers' supply pads (a `tool:` row; `make pad-markers` passes) | r24; r23 |
-| sign-off verdict, both levels | SIGNOFF PASS | partition SIGNOFF FAIL on the record check only (r24); top SIGNOFF FAIL on slack (hold) and levels, drc open (r23) | r24; r23 |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS** (r24); top SIGNOFF FAIL on slack (hold) and levels, drc open (r23) | r24; r23 |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -77,7 +76,8 @@ self-checking testbench with its runs at both levels (the phases run holds
 every phase of the sustained stream to its bound), mutants and coverage,
 constraints by level and mode, scan chains (four per partition, four at the
 top), the partition's budgets derived for the stage with no hold cell
-behind any input (r23, r24), BUFx2 port buffers at both levels, each pin's
+behind any input (r23, r24), **the partition through every stage to SIGNOFF
+PASS on this commit's constraints (r24)**, BUFx2 port buffers at both levels, each pin's
 own slew limit in the top's last eco step, the top through every stage to
 GDS on the stage (r23), the hand-off scripts for the whole block (abstract,
 Liberty models, stand-alone constraints with the reference register written
