@@ -82,8 +82,9 @@ own slew limit in the top's last eco step, the top through every stage to
 GDS on the stage (r23), the hand-off scripts for the whole block (abstract,
 Liberty models, stand-alone constraints with the reference register written
 in, budget table, checksums and their check), the integration manual, and a
-picture of the real layout. The test command took 16.2 minutes on a clean
-clone of commit `0178014` (beside a detailed route) and passed.
+picture of the real layout. The test command took 19.4 minutes on a clean
+clone of commit `065e745` (beside a run of the top's flow and a sign-off
+run) and passed.
 
 Open (each with its row in `signoff/pending`):
 
