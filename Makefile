@@ -118,6 +118,26 @@ build/stamps/tbl_part/views.done: build/stamps/tbl_part/views.inputs flow/script
 
 tbl_part-views: build/stamps/tbl_part/views.done
 
+# budget views
+# the top's flow reads the partition's views with the setup of each budgeted input raised to its port
+# budget (scripts/budget_view.py, flow/tbl_top/config.mk); they are written again whenever the views,
+# the script, the top's configuration or its constraints may have changed, and replaced only when their
+# content differs, so that a stage of the top follows their content. The top's stages hash the script and
+# the configuration that give them.
+BUDGET_VIEWS = build/views/tbl_part_slow_budget.lib build/views/tbl_part_fast_budget.lib
+
+.PHONY: budget-views
+budget-views: build/stamps/tbl_part/views.done
+	@for corner in slow fast; do \
+	  $(PYTHON) scripts/budget_view.py build/views/tbl_part_$$corner.lib build/views/tbl_part_$${corner}_budget.lib.new \
+	    $$corner flow/tbl_top/config.mk constraints/tbl_top.func.sdc || exit 1; \
+	  cmp -s build/views/tbl_part_$${corner}_budget.lib.new build/views/tbl_part_$${corner}_budget.lib && \
+	    rm build/views/tbl_part_$${corner}_budget.lib.new || \
+	    mv build/views/tbl_part_$${corner}_budget.lib.new build/views/tbl_part_$${corner}_budget.lib; \
+	done
+
+$(foreach s,$(STAGES),$(eval build/stamps/tbl_top/$(s).inputs: budget-views))
+
 # checks
 ci: tbl_part-place
 	for mode in func shift; do \

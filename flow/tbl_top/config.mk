@@ -15,8 +15,31 @@ export ABC_CLOCK_PERIOD_IN_PS = 943
 
 export ASAP7_USE_VT = LVT RVT
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_slow.lib
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_fast.lib
+# The flow reads the partition's budget views (scripts/budget_view.py, written by the Makefile from the
+# views): every input of PARTITION_BUDGET_INPUTS must be reached within PARTITION_BUDGET ps of the
+# partition's mean register clock arrival (plan, Partition port budgets). The real views allow far more
+# (r24: up to 844 ps at bc_data[152]), so repair left the spine slow: 794.8 ps of the broadcast budget's
+# 450 in r23's flat timing. Sign-off and flat timing read the real views.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_slow_budget.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_fast_budget.lib
+export PARTITION_BUDGET = 450
+export PARTITION_BUDGET_INPUTS = bc_* ds_* wv_* ws_* rst_n
+export BUDGET_VIEW_SCRIPT = $(PROJECT_DIR)/scripts/budget_view.py
+# The partition's mean register insertion from its clock pin at slow and fast (midway between early and
+# late, as the sign-off's mean takes it), as flat timing measures it behind the top's tree: r23's layout
+# on r24's partition, u_part1 209.6 ps at the pin and 446.2 ps at its registers at the slow corner, 131.0
+# and 279.4 ps at the fast one. The partition's own clock report gave 282 ps (r13), which put the top's
+# registers 47 ps after the partitions' in r23 (flat mean 500.8 against 446.2 to 465.5 ps). The top's
+# tree holds the top's registers to it (clock tree section) and the budget views count from it. Before
+# the tree, with ideal clocks, OpenSTA takes the capture at a partition's inputs back by the view's
+# minimum clock tree path (201.2 ps at the slow corner), which leaves a budgeted input 486 ps from the
+# ideal edge, against the 462 ps that the budget gives after the tree (450 ps after the partitions' mean,
+# which comes TOP_REGISTER_LEAD after the top's registers).
+export PARTITION_INSERTION = 237 148
+# the top's registers TOP_REGISTER_LEAD ps (slow corner) ahead of the partitions' mean at the tree, so
+# that their late tail stays inside the insertion limit; in r23 the routed wires put the top's registers
+# 12 ps later against the partition pins than the tree stage's estimate
+export TOP_REGISTER_LEAD = 12
 export ADDITIONAL_LEFS = $(VIEWS_DIR)/tbl_part.lef
 export ADDITIONAL_LIBS = $(VIEWS_DIR)/tbl_part_slow.lib
 # the park buffers inside the partition have no layout of their own
@@ -70,11 +93,8 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_finish.tcl
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
-# the partition's own mean register insertion at slow and fast, from its clock tree report
-export PARTITION_INSERTION = 282 171
-# the top's registers 12 ps ahead of that mean: in the trial of the gate h-tree the bulk of them spread
-# over 520 to 570 ps and the address generator's deepest gated tree reached 601 ps, just over the limit
-export TOP_REGISTER_LEAD = 12
+# the partition's mean insertion and the top's lead on it are set in the design section, since the
+# budget views use them from placement on
 # smaller buffers and clusters for the top's registers, whose tree the post-tree script re-roots and balances
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_max_diameter 25 -delay_buffer_derate 0.5
@@ -103,7 +123,9 @@ export TOP_RESISTANCE_AWARE = 1
 # r20's routed extraction left 25 data pins over the 320 ps limit (wb_n_comp[1] 427 ps, the
 # l1_req_ready wire 356 ps) after this stage's repair with a 10 % margin on its own wires
 export TOP_GRT_SLEW_MARGIN = 25
-export TOP_GRT_HOLD_MARGIN = 6
+# hold at 15 ps on this stage's wires: at 6 ps, r23's cmd_data inputs into u_cmd passed here (-0.2 ps
+# before the last pass) and missed by 8.2 ps on the routed wires, and the top's eco adds no cells
+export TOP_GRT_HOLD_MARGIN = 15
 # in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
 # the detailed router reaches such a pin on its own track, so the global route goes on with them
