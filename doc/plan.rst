@@ -321,6 +321,19 @@ the slew that the top delivered (the first 107 ps at 15 ps of slew, 186 ps at
 70 ps the partition needs no hold buffer at its inputs, and the top delays the
 few paths that reach its nearest partitions sooner, where it knows the wire.
 
+The top holds the input budgets in its own flow. Its stages read budget
+views of the partition, written from the partition's views by
+``scripts/budget_view.py``: the same Liberty with the setup constraint of
+every budgeted input raised to the one that its budget gives, the period less
+the setup uncertainty, the partition's mean insertion and the budget (226 ps
+at the slow corner, against -207.4 to +65.5 ps in r24's real views). Repair then
+sizes and buffers the spine for delay, and the setup slack that the budget
+leaves on the spine's shared trunk keeps hold delay off it, so hold repair
+puts its cells on the branches to the nearest partitions. Without them the
+real view let data reach ``bc_data[152]`` 427.6 ps later than its budget,
+and r23's top used 794.8 ps of the broadcast budget of 450 ps. The top's sign-off and flat
+timing read the real views.
+
 The budgets were written once here, rebudgeted once from the first flat
 timing run (run r12: ``bc_*`` from 500 to 600 ps, the minimum delays from 0 to
 25 ps), and derived again for the broadcast stage in run r23.
@@ -349,6 +362,19 @@ with the clock gates on buffers of their own next to them, and are
 delay-matched to 12 ps ahead of a partition's mean (511 to 572 ps in r16),
 which keeps the latest gated registers inside the limit. That leaves about
 75 ps of skew across the hierarchy, most of it inside a partition.
+
+The partition's own clock report measures its insertion from a clock port
+with a BUFx4 driver. Behind the top's tree, whose BUFx16f reaches the pins
+with 15 ps of slew, the partition's registers come 237 ps after its clock
+pin at the slow corner and 148 ps at the fast one (midway between early and
+late, flat timing of r23's layout on r24's partition). The top's tree was
+matched to 282 ps until r25, and in r23 this put the top's registers 47 ps
+after the partitions' (flat means of 500.8 ps against 446.2 to 465.5 ps).
+That lateness came off the broadcast budget, and because the block's ports
+count from the mean of the top's registers in the top's sign-off and from the
+mean of every register in flat timing, it also made r23's flat misses at the
+block's ports (``cmd_data`` hold -53.3 ps, ``l1_req_data`` setup -32.5 ps).
+From r26 the tree is matched to the flat figures.
 
 The block's partners are balanced to 600 ps. Integration gives the ``clk`` pin
 an offset of 600 ps less the block's mean insertion, which makes the port

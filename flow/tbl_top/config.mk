@@ -18,7 +18,7 @@ export CORNERS = slow fast
 # The flow reads the partition's budget views (scripts/budget_view.py, written by the Makefile from the
 # views): every input of PARTITION_BUDGET_INPUTS must be reached within PARTITION_BUDGET ps of the
 # partition's mean register clock arrival (plan, Partition port budgets). The real views allow far more
-# (r24: up to 844 ps at bc_data[152]), so repair left the spine slow: 794.8 ps of the broadcast budget's
+# (r24: 427.6 ps more at bc_data[152]), so repair left the spine slow: 794.8 ps of the broadcast budget's
 # 450 in r23's flat timing. Sign-off and flat timing read the real views.
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_slow_budget.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(VIEWS_DIR)/tbl_part_fast_budget.lib
