@@ -78,6 +78,10 @@ flat-timing-bad-case:
 	  grep -E "^flat_.*_(outside|ports)_|^PASS|^FAIL|^no " build/flat_timing/ports_bad.log; \
 	  test $$status -ne 0 && grep -q "^flat_func_slow_ports_unread 8$$" build/flat_timing/ports_bad.log && \
 	  grep -q "^no port of the rst_n group could be read" build/flat_timing/ports_bad.log
+	MODE=func CORNER=slow APPLY=tests/cases/flat_timing_budget_bad.tcl sta -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  scripts/flat_timing.tcl > build/flat_timing/budget_bad.log 2>&1; status=$$?; \
+	  grep -E "^flat_.*_outside_|^PASS|^FAIL|^the " build/flat_timing/budget_bad.log; \
+	  test $$status -ne 0 && grep -q "^the wb group uses .* over its 100.0 ps budget" build/flat_timing/budget_bad.log
 
 # the parasitics bad case must fail on its one loaded net without parasitics, whatever the slack
 .PHONY: flat-timing-parasitics-bad-case

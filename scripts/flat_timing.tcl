@@ -66,6 +66,10 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 
+# the partition's port budgets in the functional mode (plan, Partition port budgets): the time outside the
+# partition that each group may use, counted from the mean clock arrival at its registers
+set port_budgets {bc_* 450 ds_* 450 wv_* 450 ws_* 450 rst_n 450 wb_* 500}
+
 # a bad case under tests/cases changes the constraints here before anything is judged
 if {[info exists ::env(APPLY)]} {
   source $::env(APPLY)
@@ -240,8 +244,13 @@ if {$mode eq "func"} {
       continue
     }
     lassign [dict get $edge $group] used port pin arrival slack
+    set budget [dict get $port_budgets $group]
     puts [format "flat_%s_%s_outside_%s_ps %.1f" $mode $corner $label $used]
-    puts [format "  at %s, pin %s, arrival %.1f ps, slack %.1f ps" $port $pin $arrival $slack]
+    puts [format "  at %s, pin %s, arrival %.1f ps, slack %.1f ps, budget %.1f ps" $port $pin $arrival $slack $budget]
+    if {$used > $budget} {
+      lappend faults [format "the %s group uses %.1f ps outside the partition at %s, over its %.1f ps budget" \
+        $label $used $port $budget]
+    }
   }
   puts [format "flat_%s_%s_ports_read %d" $mode $corner $read]
   puts [format "flat_%s_%s_ports_unread %d" $mode $corner [llength $unread]]
