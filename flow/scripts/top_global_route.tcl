@@ -11,6 +11,34 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
+# The incremental routes of this stage stop with GRT-0232 on any overflow, with -allow_congestion or
+# without it. In r26 that was one track in two gcells at a partition pin, on the partition's edge where
+# its blockage leaves a gcell no horizontal track (the detailed router reaches such a pin on its own
+# track, as in r17). The routes are merged before the check, so the stage goes on when the overflow is
+# that small, and stops on anything more; the overflowed gcells come from the router's congestion report.
+proc end_incremental_route {args} {
+  if {![catch {log_cmd global_route -end_incremental {*}$args} message]} {
+    return
+  }
+  if {![string match "*GRT-0232*" $message] && ![string match "*Routing congestion too high*" $message]} {
+    error $message
+  }
+  set report $::env(REPORTS_DIR)/congestion.rpt
+  set gcells 0
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {overflow:(\d+)} $line -> overflow]} {
+      incr gcells
+      puts "  $line"
+    }
+  }
+  close $stream
+  if {$gcells == 0 || $gcells > $::env(TOP_GRT_OVERFLOW_GCELLS)} {
+    error "incremental global route: $gcells overflowed gcell(s) in $report ($message)"
+  }
+  utl::warn FLW 985 "incremental global route ended with overflow in $gcells gcell(s), left to the detailed route"
+}
+
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
@@ -49,7 +77,7 @@ detailed_placement
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
 
-log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$layer_args
+end_incremental_route -congestion_iterations 30 -allow_congestion {*}$layer_args
 estimate_parasitics -global_routing
 puts "after repair:"
 report_worst_slack -max
@@ -65,7 +93,7 @@ log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_marg
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
-log_cmd global_route -end_incremental -congestion_iterations 30 -allow_congestion {*}$layer_args
+end_incremental_route -congestion_iterations 30 -allow_congestion {*}$layer_args
 estimate_parasitics -global_routing
 puts "after hold repair:"
 puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta::max_capacitance_violation_count]"

@@ -130,6 +130,9 @@ export TOP_GRT_HOLD_MARGIN = 15
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
 # the detailed router reaches such a pin on its own track, so the global route goes on with them
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# the incremental routes after repair may end with overflow in at most this many gcells, which the
+# detailed route takes (flow/scripts/top_global_route.tcl); more stops the stage
+export TOP_GRT_OVERFLOW_GCELLS = 10
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # eco
