@@ -11,32 +11,37 @@ load_design 4_cts.odb 4_cts.sdc
 source $::env(FLOW_SCRIPTS)/route_layers.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The incremental routes of this stage stop with GRT-0232 on any overflow, with -allow_congestion or
-# without it. In r26 that was one track in two gcells at a partition pin, on the partition's edge where
-# its blockage leaves a gcell no horizontal track (the detailed router reaches such a pin on its own
-# track, as in r17). The routes are merged before the check, so the stage goes on when the overflow is
-# that small, and stops on anything more; the overflowed gcells come from the router's congestion report.
+# Every global_route call sets the router's congestion switch anew, so -start_incremental carries
+# -allow_congestion too: without it the resizer's own incremental routes during repair stopped r26 with
+# GRT-0232 on one track in two gcells at a partition pin, on the partition's edge where its blockage
+# leaves a gcell no horizontal track (the detailed router reaches such a pin on its own track, as in
+# r17). An incremental route that still ends with overflow goes on when it is that small and stops on
+# anything more; the overflowed gcells come from the router's congestion report.
 proc end_incremental_route {args} {
-  if {![catch {log_cmd global_route -end_incremental {*}$args} message]} {
-    return
-  }
-  if {![string match "*GRT-0232*" $message] && ![string match "*Routing congestion too high*" $message]} {
+  set start [clock seconds]
+  set failed [catch {log_cmd global_route -end_incremental {*}$args} message]
+  if {$failed && ![string match "*GRT-0232*" $message] && ![string match "*congestion too high*" $message]} {
     error $message
   }
+  # the router writes its congestion report when a route ends with overflow
   set report $::env(REPORTS_DIR)/congestion.rpt
   set gcells 0
-  set stream [open $report]
-  foreach line [split [read $stream] \n] {
-    if {[regexp {overflow:(\d+)} $line -> overflow]} {
-      incr gcells
-      puts "  $line"
+  if {[file exists $report] && [file mtime $report] >= $start} {
+    set stream [open $report]
+    foreach line [split [read $stream] \n] {
+      if {[regexp {overflow:(\d+)} $line]} {
+        incr gcells
+        puts "  $line"
+      }
     }
+    close $stream
   }
-  close $stream
-  if {$gcells == 0 || $gcells > $::env(TOP_GRT_OVERFLOW_GCELLS)} {
+  if {($failed && $gcells == 0) || $gcells > $::env(TOP_GRT_OVERFLOW_GCELLS)} {
     error "incremental global route: $gcells overflowed gcell(s) in $report ($message)"
   }
-  utl::warn FLW 985 "incremental global route ended with overflow in $gcells gcell(s), left to the detailed route"
+  if {$gcells > 0} {
+    utl::warn FLW 985 "incremental global route ended with overflow in $gcells gcell(s), left to the detailed route"
+  }
 }
 
 set access_args {}
@@ -67,7 +72,7 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 
 # repair
 # a margin on slew and capacitance, since the top's eco makes threshold swaps only
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 repair_timing_helper
@@ -88,7 +93,7 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 # hold
 # Hold moves by tens of picoseconds when the repair's cells get their wires (-24.3 ps after a repair to
 # +2.7 ps in r20's trial), so it is repaired once more on the wires that the detailed route will follow.
-global_route -start_incremental
+global_route -start_incremental -allow_congestion
 log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0 -verbose
 detailed_placement
 check_placement -verbose
