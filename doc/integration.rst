@@ -354,7 +354,12 @@ interface specification includes in its section Latency.
 Every partition input except ``clk`` has a slew limit of 100 ps. The
 partition's Liberty views carry that value as the ``max_transition`` of each
 of those pins, so that the top's repair and sign-off hold the spine's drive
-to it. The limit and these budgets are internal to the block. They add no
+to it. The partition's own constraints carry the budgets as its input and
+output delays. The top's flow holds the input maxima through budget views of
+the partition, written by ``scripts/budget_view.py`` from the partition's
+views with the setup constraint that each budget gives, and flat timing
+reports the time that each group takes outside the partition against its
+budget. The limit and these budgets are internal to the block. They add no
 condition at the block's pins, and integration has nothing to keep for them.
 
 Supplies and IR drop

@@ -1,0 +1,83 @@
+r25 and r26: the top on r24's views, held to the partition's budgets
+====================================================================
+
+r25 was the top of commit ``1c05237`` on r24's partition views, run in the
+main build as far as its global route stage and stopped there. r26 is the
+top rebuilt from synthesis on the same views with the changes below (flow of
+record: commit @R26_COMMIT@). The partition is r24's, unchanged (its stages
+hash the same; SIGNOFF PASS tbl_part at ``065e745``).
+
+r25: what the global route stage showed
+---------------------------------------
+
+After its repair, r25's global route stage had setup at -62.3 ps (slow
+corner, the real views) on the broadcast from the tracker's stage register
+to ``u_part4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of ``u_trk.bc_data[152]`` to ``u_part4/bc_data[152]``
+     - delay
+   * - clock to output (SDFHx1, QN)
+     - 83.3 ps
+   * - HB4xp67 hold buffer at the register's output
+     - 160.9 ps
+   * - INVx4, BUFx8, then BUFx2 and BUFx5 repair buffers over long wires
+       (97.7, 156.9, 123.5 ps each with its wire)
+     - 630.7 ps
+   * - data at the pin, 531.4 ps after the edge at the register
+     - 875 ps
+
+Two causes. First, nothing asked the top to make the spine fast: the real
+view of ``bc_data[152]`` has a setup constraint of -201.6 ps at the slow
+corner, so the data may reach the pin 427.6 ps later than its 450 ps budget
+allows, and repair only fixed slews, with BUFx2 and BUFx5 cells. Second,
+hold repair walks a path from its start and puts its buffer at the first
+driver whose loads include a failing one where setup allows it. With the
+spine's setup slack that large, the first such driver was the stage
+register itself, so the delay that the nearest partitions needed for hold
+went onto the trunk of all eight.
+
+The flat figures of r23 (top of ``f2bed99`` on r24's partition, own probe
+with flat timing's inputs) gave a third: the top's registers came 47 ps
+after the partitions' at the slow corner (means midway between early and
+late: top 500.8 ps, partitions 446.2 to 465.5 ps), 16 ps at the fast one.
+The partition's registers come 237 ps after its clock pin behind the top's
+tree (u_part1: pin 209.6 ps, registers 446.2 ps; fast 131.0 and 279.4 ps),
+where the top's tree was matched to the 282 ps of the partition's own clock
+report (r13). That lateness came off the broadcast budget, and it is why
+flat timing missed at the block's own ports in r23: flat timing counts the
+ports from the mean of every register (the partitions' 51,000 against the
+top's 7,000), the top's sign-off from the mean of the top's registers.
+
+Changes
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - commit
+   * - The top's flow reads budget views of the partition
+       (``scripts/budget_view.py``, written by ``make budget-views`` before
+       every top stage): every ``bc_*``, ``ds_*``, ``wv_*``, ``ws_*`` and
+       ``rst_n`` input has the setup constraint that its 450 ps budget gives
+       (226.0 ps slow, 315.0 ps fast, against -207.4 to +65.5 ps in the real
+       views). Sign-off and flat timing read the real views.
+     - ``de17cfd``
+   * - ``PARTITION_INSERTION`` 237 and 148 ps (was 282 and 171), from the
+       flat figures above; the top's tree matches its registers to it
+     - ``de17cfd``
+   * - hold margin of the global route stage 15 ps (was 6)
+     - ``de17cfd``
+   * - flat timing fails a port group over its budget, with a bad case
+     - ``f3de739``
+   * - the global route stage's incremental routes carry
+       ``-allow_congestion`` on ``-start_incremental`` as well, and an
+       overflow of up to ``TOP_GRT_OVERFLOW_GCELLS`` gcells goes on to the
+       detailed route
+     - ``ac44840``, ``494d582``
+   * - setup and hold repair of the global route stage in two calls, hold
+       bounded to ``TOP_GRT_HOLD_PASSES`` (800) passes
+     - ``b7983ea``
