@@ -4,7 +4,7 @@ r25 and r26: the top on r24's views, held to the partition's budgets
 r25 was the top of commit ``1c05237`` on r24's partition views, run in the
 main build as far as its global route stage and stopped there. r26 is the
 top rebuilt from synthesis on the same views with the changes below (flow of
-record: commit @R26_COMMIT@). The partition is r24's, unchanged (its stages
+record: commit ``b7983ea``). The partition is r24's, unchanged (its stages
 hash the same; SIGNOFF PASS tbl_part at ``065e745``).
 
 r25: what the global route stage showed
