@@ -75,11 +75,12 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 global_route -start_incremental -allow_congestion
 log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
-repair_timing_helper -setup
-# Hold repair takes one endpoint a pass and goes on while a pass inserts a buffer. In r26 it fixed 1,516
-# endpoints in about 610 passes, then spent 760 more on one scan input that it could not fix, inserting
-# and taking back buffers, towards the 10,000 passes of its default; the passes are bounded here.
-repair_timing_helper -hold -max_passes $::env(TOP_GRT_HOLD_PASSES)
+# Both repairs are bounded in iterations. In r26 setup repair held the worst slack at -98.5 ps from its
+# 600th iteration to its 1,300th (25 minutes, the budgeted inputs of the far partitions), and hold repair
+# fixed 1,516 endpoints in about 610 iterations, then spent more than 1,000 on one scan input that it
+# could not fix, inserting and taking back buffers (its -max_passes did not bound that).
+repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_ITERATIONS)
+repair_timing_helper -hold -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -98,7 +99,7 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 # Hold moves by tens of picoseconds when the repair's cells get their wires (-24.3 ps after a repair to
 # +2.7 ps in r20's trial), so it is repaired once more on the wires that the detailed route will follow.
 global_route -start_incremental -allow_congestion
-log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0 -max_passes $::env(TOP_GRT_HOLD_PASSES) \
+log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0 -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS) \
   -verbose
 detailed_placement
 check_placement -verbose

@@ -126,7 +126,8 @@ export TOP_GRT_SLEW_MARGIN = 25
 # hold at 15 ps on this stage's wires: at 6 ps, r23's cmd_data inputs into u_cmd passed here (-0.2 ps
 # before the last pass) and missed by 8.2 ps on the routed wires, and the top's eco adds no cells
 export TOP_GRT_HOLD_MARGIN = 15
-export TOP_GRT_HOLD_PASSES = 800
+export TOP_GRT_SETUP_ITERATIONS = 400
+export TOP_GRT_HOLD_ITERATIONS = 700
 # in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
 # the detailed router reaches such a pin on its own track, so the global route goes on with them
