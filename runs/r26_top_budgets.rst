@@ -4,7 +4,7 @@ r25 and r26: the top on r24's views, held to the partition's budgets
 r25 was the top of commit ``1c05237`` on r24's partition views, run in the
 main build as far as its global route stage and stopped there. r26 is the
 top rebuilt from synthesis on the same views with the changes below (flow of
-record: commit ``b7983ea``). The partition is r24's, unchanged (its stages
+record: commit ``6622ff5``). The partition is r24's, unchanged (its stages
 hash the same; SIGNOFF PASS tbl_part at ``065e745``).
 
 r25: what the global route stage showed
@@ -78,6 +78,8 @@ Changes
        overflow of up to ``TOP_GRT_OVERFLOW_GCELLS`` gcells goes on to the
        detailed route
      - ``ac44840``, ``494d582``
-   * - setup and hold repair of the global route stage in two calls, hold
-       bounded to ``TOP_GRT_HOLD_PASSES`` (800) passes
-     - ``b7983ea``
+   * - setup and hold repair of the global route stage in two calls,
+       bounded to 400 and 700 iterations (``TOP_GRT_SETUP_ITERATIONS``,
+       ``TOP_GRT_HOLD_ITERATIONS``); a bound in passes (``b7983ea``) did not
+       stop the hold repair
+     - ``6622ff5``
