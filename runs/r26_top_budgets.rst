@@ -83,3 +83,99 @@ Changes
        ``TOP_GRT_HOLD_ITERATIONS``); a bound in passes (``b7983ea``) did not
        stop the hold repair
      - ``6622ff5``
+
+The top was rebuilt from synthesis in the main build (synthesis gave the
+same netlist as r23's). Three global route attempts stopped before the one
+that went through, each on a fault of the stage script that the changes
+above mend: the resizer's incremental routes during repair stopped on
+GRT-0232 (a ``-start_incremental`` without ``-allow_congestion`` had set
+the router's switch off), and twice the hold repair had to be stopped by
+hand after it had spent over 700 iterations on one scan input.
+
+Placement and clock tree
+------------------------
+
+On the budget views, placement's last repair (margin 20 ps, ideal clocks)
+ended at +0.2 ps on 88 endpoints within the margin, the worst of them
+``u_part4/bc_data[116]``; before the tree the views take the capture back
+by their minimum clock tree path, which leaves a budgeted input 24 ps looser
+than after the tree (flow/tbl_top/config.mk). The tree stage matched the
+top's registers to the partition pins plus 237 ps less the 12 ps lead with
+one delay buffer on the registers' side, ending +9.5 ps at the slow corner
+and -15.2 ps at the fast one on placement wires (r23: -0.2 and -16.1 ps
+against 282 ps).
+
+Global route
+------------
+
+On the budget views, slow corner for setup and fast for hold:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup
+     - hold
+     - notes
+   * - first route
+     - -80.2 ps, TNS -21.0 ns
+     - -62.3 ps
+     - 0 overflow after 13 extra iterations; 475 slew violators
+   * - repair_design (25 % margin)
+     -
+     -
+     - 665 buffers in 544 nets
+   * - setup repair, 400 iterations
+     - -171.7 ps on 1,037 endpoints
+     -
+     - 60 buffers removed, 44 inserted, 287 cells resized (230 by threshold)
+   * - hold repair, 15 ps margin
+     -
+     - +8.7 ps
+     - 1,515 endpoints, 75 hold buffers
+   * - incremental route
+     - -204.5 ps, TNS -29.4 ns
+     - +8.7 ps
+     - overflow in 3 gcells (one track each), left to the detailed route;
+       40 slew violators
+   * - second hold pass
+     -
+     - +15.0 ps
+     - 14 endpoints, 15 hold buffers
+
+The budget views' setup misses are the time that the top takes beyond the
+partition's budget. Against the real views every one of these inputs has
+427.6 ps more (``bc_data[152]``), and the worst top-internal path is the
+APB crossing at +148.0 ps. The worst budget path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``u_coal.ds_slot[0]`` to ``u_part3/ds_slot[0]``, slow corner
+     - delay
+     - time
+   * - clock at the register
+     -
+     - 485.7 ps
+   * - clock to output (SDFHx1, QN)
+     - 76.8 ps
+     - 562.6 ps
+   * - HB4xp67 hold buffer at the register's output (120.2 ps of slew)
+     - 170.3 ps
+     - 732.9 ps
+   * - INVx4, BUFx10, BUFx3, BUFx5, BUFx5, BUFx4f and their wires
+     - 387.6 ps
+     - 1,120.5 ps
+   * - required by the budget view (partition clock pin at 219.0 ps)
+     -
+     - 916.1 ps
+
+The budget did make repair size the spine (BUFx10 and BUFx5 stages where
+r25 had BUFx2), but the hold cell at the trunk is still there. Hold repair
+walks each failing path from its start and checks setup against the best
+setup slack among the loads it would delay, not the worst, so a driver
+that reaches a near partition with a large setup slack and a far one with
+none still gets its hold cell at its output, ahead of all eight. The
+budget cannot be met while the near partitions' hold delay sits on the
+shared trunk. The next step is hold repair at the partition pins: a delay
+cell on the branch into each near pin that needs it, placed at that pin.
