@@ -145,8 +145,9 @@ On the budget views, slow corner for setup and fast for hold:
 
 The budget views' setup misses are the time that the top takes beyond the
 partition's budget. Against the real views every one of these inputs has
-427.6 ps more (``bc_data[152]``), and the worst top-internal path is the
-APB crossing at +148.0 ps. The worst budget path:
+between 141 and 433 ps more (226.0 ps against the real views' -207.4 to
++65.5 ps). The stage's report does not say how the top's own paths stand
+apart from them; the sign-off below does. The worst budget path:
 
 .. list-table::
    :header-rows: 1
