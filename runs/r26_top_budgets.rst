@@ -145,7 +145,7 @@ On the budget views, slow corner for setup and fast for hold:
 
 The budget views' setup misses are the time that the top takes beyond the
 partition's budget. Against the real views every one of these inputs has
-between 141 and 433 ps more (226.0 ps against the real views' -207.4 to
+between 160.5 and 433.4 ps more (226.0 ps against the real views' -207.4 to
 +65.5 ps). The stage's report does not say how the top's own paths stand
 apart from them; the sign-off below does. The worst budget path:
 
