@@ -34,10 +34,15 @@ R10), and the bench, the protocol model and the specification follow it.
   the main build at commit `065e745`. r23's partition, timed at an input
   transition instead of a driving cell, failed the sign-off's sdc check and
   is superseded.
-- **Top**: built as r23 on r23's partition views (flow of `f2bed99`). Its
-  whole sign-off run gives **SIGNOFF FAIL** (26 checks pass; slack fails on hold, -8.2 ps at 13 `cmd_data` inputs at the slow corner; levels fails because r23's partition run failed its sdc check; drc is open under its `tool:` row, 983 M4.W.3 markers, all on the park buffers' supply pads). **Setup passes at +4.3 ps**. The top of this commit,
-  on r24's views, is not built yet.
-- **Flat timing** (r23): **FAIL** in both modes at both corners: func slow setup -32.5 ps (24 `l1_req_data` outputs; r22 -58.9 ps on 131 partition inputs) and hold -53.3 ps (45 `cmd_data` inputs), hold -7.4 ps at the fast corner in both modes and -8.2 ps in shift slow. No partition input limits setup any more (the worst broadcast input has +22.1 ps).
+- **Top**: r23 (on r23's partition views, flow of `f2bed99`) is the last
+  top with a whole sign-off run: **SIGNOFF FAIL** (26 checks pass; slack
+  fails on hold, -8.2 ps at 13 `cmd_data` inputs at the slow corner; levels
+  fails because r23's partition run failed its sdc check; drc is open under
+  its `tool:` row, 983 M4.W.3 markers, all on the park buffers' supply pads).
+  Setup passed at +4.3 ps. r26, the top of this flow on r24's views and the
+  partition's budget views (runs/r26), is being built; its figures are not
+  in this table yet.
+- **Flat timing** (r23): **FAIL** in both modes at both corners: func slow setup -32.5 ps (24 `l1_req_data` outputs; r22 -58.9 ps on 131 partition inputs) and hold -53.3 ps (45 `cmd_data` inputs), hold -7.4 ps at the fast corner in both modes and -8.2 ps in shift slow. No partition input limits setup any more (the worst broadcast input has +22.1 ps). Their cause at the block's ports was found (runs/r26): the top's registers came 47 ps after the partitions' at the slow corner, and flat timing counts the ports from the mean of every register where the top's sign-off counts from the top's; r26's tree matches the top to the partitions' insertion as flat timing measures it (237 ps, was 282 ps).
 
 Every open failure has a row in `signoff/pending`.
 
@@ -82,17 +87,21 @@ own slew limit in the top's last eco step, the top through every stage to
 GDS on the stage (r23), the hand-off scripts for the whole block (abstract,
 Liberty models, stand-alone constraints with the reference register written
 in, budget table, checksums and their check), the integration manual, and a
-picture of the real layout. The test command took 19.4 minutes on a clean
-clone of commit `065e745` (beside a run of the top's flow and a sign-off
-run) and passed.
+picture of the real layout. The test command took 15.6 minutes on a clean
+clone of commit `b7983ea` (beside the top's global route stage) and passed.
 
 Open (each with its row in `signoff/pending`):
 
-- The top of this commit is not built: it needs r24's partition views.
-- The top holds no partition budget: in r23 it takes 794.8 ps outside the
-  partition for the broadcast inputs, against 450 ps, because the views ask
-  only for the partition's short input paths. Budget constraints at the
-  partition pins in the top's constraints are the next step.
+- The top of this commit (r26) is being built; the rows of the table below
+  for the top are r23's.
+- The top does not meet the partition budgets. Its flow now reads budget
+  views of the partition (`scripts/budget_view.py`), so repair sizes the
+  spine for them, and flat timing fails a group that goes over its budget.
+  At r26's global route the worst budgeted input still missed by 204.5 ps
+  (`u_part3/ds_slot[0]`), 170 ps of it a hold cell at the register's output:
+  hold repair puts the near partitions' hold delay on the trunk that feeds
+  all eight. Hold cells on the branches at the near partitions' pins are the
+  next step.
 - The top's hold at the `cmd_data` inputs (-8.2 ps, sign-off): the BUFx2
   port buffers gave up the delay that the HB3xp67 cells used to add, and the
   eco adds no cells at the top.
