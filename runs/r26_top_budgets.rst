@@ -180,3 +180,10 @@ none still gets its hold cell at its output, ahead of all eight. The
 budget cannot be met while the near partitions' hold delay sits on the
 shared trunk. The next step is hold repair at the partition pins: a delay
 cell on the branch into each near pin that needs it, placed at that pin.
+
+A trial of that step (``flow/scripts/top_pin_hold.tcl``, not yet called by
+the stage) on r26's tree database, after a first route with the stage's
+options and on the budget views: 359 partition input pins had under 15 ps
+of hold at the fast corner (worst -25.0 ps); 723 HB1xp67 cells at 387 pins,
+one per 12 ps of shortfall, left 3 under 15 ps (worst +13.2 ps), and the
+worst setup stayed at -80.1 ps. The r26 layout does not have it.
