@@ -187,3 +187,21 @@ options and on the budget views: 359 partition input pins had under 15 ps
 of hold at the fast corner (worst -25.0 ps); 723 HB1xp67 cells at 387 pins,
 one per 12 ps of shortfall, left 3 under 15 ps (worst +13.2 ps), and the
 worst setup stayed at -80.1 ps. The r26 layout does not have it.
+
+Detailed route
+--------------
+
+The detailed route (10 threads) started from the global route of
+``6622ff5`` with 15,272 violations after its first iteration, then 2,164,
+1,393, 57, 7 and 7; the iterations on the last few took 10 to 25 minutes
+each. At the time of this commit it had not finished, so r26 has no eco,
+final database, sign-off run or flat timing. The layout of record for the
+top stays r23's, and the top's rows of the README and signoff/pending are
+r23's.
+
+Not done
+--------
+
+The top's eco, final stage, sign-off run, flat timing, own checks and
+hand-off on r26. The trial of hold cells at the partition pins in the
+flow. The partition was not built again (its stages hash the same as r24's).
