@@ -40,8 +40,9 @@ R10), and the bench, the protocol model and the specification follow it.
   fails because r23's partition run failed its sdc check; drc is open under
   its `tool:` row, 983 M4.W.3 markers, all on the park buffers' supply pads).
   Setup passed at +4.3 ps. r26, the top of this flow on r24's views and the
-  partition's budget views (runs/r26), is being built; its figures are not
-  in this table yet.
+  partition's budget views (runs/r26), reached detailed routing, which stood
+  at 7 violations after six iterations at this commit; it has no sign-off run
+  yet, and the table's rows for the top are r23's.
 - **Flat timing** (r23): **FAIL** in both modes at both corners: func slow setup -32.5 ps (24 `l1_req_data` outputs; r22 -58.9 ps on 131 partition inputs) and hold -53.3 ps (45 `cmd_data` inputs), hold -7.4 ps at the fast corner in both modes and -8.2 ps in shift slow. No partition input limits setup any more (the worst broadcast input has +22.1 ps). Their cause at the block's ports was found (runs/r26): the top's registers came 47 ps after the partitions' at the slow corner, and flat timing counts the ports from the mean of every register where the top's sign-off counts from the top's; r26's tree matches the top to the partitions' insertion as flat timing measures it (237 ps, was 282 ps).
 
 Every open failure has a row in `signoff/pending`.
@@ -92,8 +93,10 @@ clone of commit `b7983ea` (beside the top's global route stage) and passed.
 
 Open (each with its row in `signoff/pending`):
 
-- The top of this commit (r26) is being built; the rows of the table below
-  for the top are r23's.
+- The top of this commit (r26) is not finished: its detailed route stood at
+  7 violations after six iterations at this commit, and its eco, final
+  stage, sign-off run and flat timing were not run. The table's rows for the
+  top are r23's.
 - The top does not meet the partition budgets. Its flow now reads budget
   views of the partition (`scripts/budget_view.py`), so repair sizes the
   spine for them, and flat timing fails a group that goes over its budget.
