@@ -188,20 +188,149 @@ of hold at the fast corner (worst -25.0 ps); 723 HB1xp67 cells at 387 pins,
 one per 12 ps of shortfall, left 3 under 15 ps (worst +13.2 ps), and the
 worst setup stayed at -80.1 ps. The r26 layout does not have it.
 
-Detailed route
---------------
+Detailed route, eco and final
+-----------------------------
 
-The detailed route (10 threads) started from the global route of
-``6622ff5`` with 15,272 violations after its first iteration, then 2,164,
-1,393, 57, 7 and 7; the iterations on the last few took 10 to 25 minutes
-each. At the time of this commit it had not finished, so r26 has no eco,
-final database, sign-off run or flat timing. The layout of record for the
-top stays r23's, and the top's rows of the README and signoff/pending are
-r23's.
+The detailed route (10 threads, 2 h 32 min) went from 15,272 violations
+after its first iteration to 2,164, 1,393, 57, 7, 7 and 0. The eco, on the
+extracted wires and the budget views, swapped 1,507 cells to low threshold
+for setup and 19 to regular threshold for hold (budget setup -231.0 to
+-150.8 ps), and its last step made 2,820 cells one threshold faster on the
+paths under 10 ps and 28 drivers for slew: budget setup -61.0 ps, hold
+-4.3 ps on its own extraction, 74 slew violators left after the swaps,
+2,655 SLVT cells. The final stage removed 14 fillers without a VDD rail.
+
+.. image:: pictures/tbl_top_r26_gds.png
+   :width: 600
+
+Sign-off, top
+-------------
+
+``signoff run signoff/tbl_top.toml --record`` on the final files, with
+r24's partition report in the same build, in 26 minutes:
+
+::
+
+  SIGNOFF FAIL tbl_top (not signed off): 25 passed; failed: slack, electrical, levels; open: drc; not applicable: frozen, antenna, rebuilt, faults, record
+
+- levels: its one failure is the stale pending row ``tbl_top:levels``
+  ("nothing fails under the pending row"; r24's partition report passes),
+  removed afterwards.
+- drc: open under its ``tool:`` row, 821 M4.W.3 markers; ``make
+  pad-markers`` finds all 821 on park-buffer supply pads (PASS).
+
+- slack: every timing item passes; the only failure is the stale pending
+  row ``tbl_top:slack`` ("nothing fails under the pending row"), removed
+  afterwards. Worst setup +5.6 ps (``u_coal.l1_req_data[28]`` to its
+  output, func SS; r23 +4.3 ps), worst hold +0.9 ps
+  (``u_trk.bc_data[249]`` to ``u_part7``, func FF; r23 -8.2 ps on
+  ``cmd_data``).
+- electrical: fails on slew, 58 pins over the 100 ps limit of the
+  partition inputs at SS (45 at FF), worst ``u_part7/wv_fmt[1]`` 248.6 ps
+  and ``u_part3/wv_fmt[1]`` 239.8 ps. r23 passed this check. The global
+  route stage left 40 slew violators after its setup repair, which removed
+  60 buffers on the budgeted paths, and the eco makes swaps only; not traced
+  further. New pending row ``tbl_top:electrical``.
+- every other check passes: lock, size, placement, structure, crossings,
+  design, equiv, grid, macros, bench, parasitics, coverage, corners,
+  gatesim, power (575.1 mW), clocks, exceptions, constrained, sdc, rtl, ir,
+  routing, lvs, mutants, goals.
+
+Flat timing
+-----------
+
+``make flat-timing`` on r26's top and r24's partition:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+     - r23
+   * - func slow
+     - -7.2 ps on 2 (``l1_req_data[28]``, ``[11]``)
+     - -1.8 ps on 2 (``cmd_data`` into ``u_cmd``)
+     - -32.5 ps on 24; -53.3 ps on 45
+   * - func fast
+     - +183.0 ps
+     - -14.5 ps on 15
+     - hold -7.4 ps on 127
+   * - shift slow
+     - +810.7 ps
+     - +22.9 ps
+     - hold -8.2 ps on 3
+   * - shift fast
+     - +876.7 ps
+     - -13.1 ps on 14
+     - hold -7.4 ps on 96
+
+Time outside the partition at the slow corner (budget): broadcast 470.4 ps
+(450; r23 794.8), descriptors 432.6 (450; 627.6), formats 388.6 (450;
+725.1), writeback select 399.8 (450; 527.1), reset 323.9 (450; 217.2),
+writeback 467.6 (500; 464.9). Flat timing fails on the broadcast group's
+budget as well as on slack.
+
+The fast-corner hold misses are the partitions' input registers of the
+nearest partitions, reached sooner than the top's sign-off expects: the
+worst, ``u_coal.ds_entry[17]`` to ``u_part2/ds_entry_q[17]``, runs through
+an SLVT register, INVx4 and BUFx12f that the eco made SLVT for the budget,
+and takes 70.7 ps from the clock to the register's pin against a hold
+requirement 14.5 ps later. The top's sign-off, on the views, passes hold
+at every partition pin (worst +0.9 ps, ``u_trk.bc_data[249]`` to
+``u_part7``): the views' hold constraints, written with a BUFx4 at the pin,
+are optimistic against flat timing by up to about 15 ps here, where the
+plan expected them to be on the safe side. Hold cells at the
+partition pins, with a margin for that difference, are the next step.
+
+The slow-corner misses at the block's ports are 13 ps now where they were
+78 ps: the top's sign-off puts ``l1_req_data[28]`` at +5.6 ps and flat
+timing at -7.2 ps.
+
+Own checks
+----------
+
+- floorplan check PASS; hold buffers 2.21 % of the cell area (1,373);
+  SLVT 6.88 % (2,655 cells); scan flush of the 36 chains, 110,366 bits,
+  0 mismatches.
+- flat clock report FAIL: the top's flops 482.3 to 612.3 ps at the slow
+  corner (mean 515.6 ps), the partitions' 483.7 to 562.8 ps (means 515.9 to
+  538.8 ps) and their park buffers up to 574.4 ps. The top's mean now sits
+  with the partitions' (r23: 47 ps after them), but its late tail reaches
+  612.3 ps against the 600 ps limit, and skew is 130.0 ps slow and 105.3 ps
+  fast against 100 ps (r23 110.6 and 80.8 ps).
+
+Per instance, slow corner (flops; park buffers apart):
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - flops min / mean / max
+     - park buffers min / max
+   * - ``tbl_top``
+     - 482.3 / 515.6 / 612.3 ps
+     -
+   * - ``u_part0``, ``u_part4``
+     - 487.1 / 519.3 / 543.3 ps
+     - 538.1 / 554.9 ps
+   * - ``u_part1``, ``u_part5``
+     - 483.7 / 515.9 / 540.0 ps
+     - 534.8 / 551.5 ps
+   * - ``u_part2``, ``u_part6``
+     - 506.6 / 538.8 / 562.8 ps
+     - 557.7 / 574.4 ps
+   * - ``u_part3``, ``u_part7``
+     - 497.7 / 529.9 / 554.0 ps
+     - 548.7 / 565.6 ps
+
+At the fast corner the top's flops span 292.5 to 397.8 ps (mean 311.5) and
+the partitions' 304.5 to 376.8 ps. The columns of the partition h-tree are
+still 23 ps apart (``u_part2`` and ``u_part6`` latest).
 
 Not done
 --------
 
-The top's eco, final stage, sign-off run, flat timing, own checks and
-hand-off on r26. The trial of hold cells at the partition pins in the
-flow. The partition was not built again (its stages hash the same as r24's).
+The hand-off was not run on r26. The trial of hold cells at the partition
+pins is not in the flow. The partition was not built again (its stages
+hash the same as r24's).
