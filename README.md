@@ -9,9 +9,9 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as eight copies of one four-lane
 partition (`tbl_part`, 64 two-port `fakeregfile_64x64` park-buffer macros in
 all) around a shared top (`tbl_top`).
 
-<img src="runs/pictures/tbl_top_r23_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
+<img src="runs/pictures/tbl_top_r26_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
 
-The picture is the assembled GDS of run r23 (flow of commit `f2bed99`),
+The picture is the assembled GDS of run r26 (flow of commit `6622ff5`),
 drawn by `make gds-picture`: signal wires on M2 to M7 by colour, the supply
 grid in grey and the eight partition copies outlined. The park-buffer macros
 have no layout and show as empty slots.
@@ -34,37 +34,42 @@ R10), and the bench, the protocol model and the specification follow it.
   the main build at commit `065e745`. r23's partition, timed at an input
   transition instead of a driving cell, failed the sign-off's sdc check and
   is superseded.
-- **Top**: r23 (on r23's partition views, flow of `f2bed99`) is the last
-  top with a whole sign-off run: **SIGNOFF FAIL** (26 checks pass; slack
-  fails on hold, -8.2 ps at 13 `cmd_data` inputs at the slow corner; levels
-  fails because r23's partition run failed its sdc check; drc is open under
-  its `tool:` row, 983 M4.W.3 markers, all on the park buffers' supply pads).
-  Setup passed at +4.3 ps. r26, the top of this flow on r24's views and the
-  partition's budget views (runs/r26), reached detailed routing, which stood
-  at 7 violations after six iterations at this commit; it has no sign-off run
-  yet, and the table's rows for the top are r23's.
-- **Flat timing** (r23): **FAIL** in both modes at both corners: func slow setup -32.5 ps (24 `l1_req_data` outputs; r22 -58.9 ps on 131 partition inputs) and hold -53.3 ps (45 `cmd_data` inputs), hold -7.4 ps at the fast corner in both modes and -8.2 ps in shift slow. No partition input limits setup any more (the worst broadcast input has +22.1 ps). Their cause at the block's ports was found (runs/r26): the top's registers came 47 ps after the partitions' at the slow corner, and flat timing counts the ports from the mean of every register where the top's sign-off counts from the top's; r26's tree matches the top to the partitions' insertion as flat timing measures it (237 ps, was 282 ps).
+- **Top**: r26, on r24's views, with the flow of commit `6622ff5` (budget
+  views of the partition, the top's tree matched to the partition's
+  insertion as flat timing measures it). Its whole sign-off run gives
+  **SIGNOFF FAIL tbl_top**: 25 checks pass; electrical fails (58 partition
+  input pins over their 100 ps slew limit, worst 248.6 ps); slack and levels
+  failed only on their stale pending rows, which were removed (setup
+  +5.6 ps, hold +0.9 ps); drc is open under its `tool:` row (821 M4.W.3
+  markers, all on the park buffers' supply pads, `make pad-markers` PASS).
+- **Flat timing** (r26): **FAIL**: func slow setup -7.2 ps on 2
+  `l1_req_data` outputs and hold -1.8 ps on 2 `cmd_data` inputs (r23 -32.5
+  and -53.3 ps), hold -14.5 ps at the fast corner (15 partition input
+  registers of the nearest partitions) and -13.1 ps in shift fast; shift
+  slow passes. The broadcast group uses 470.4 ps outside the partition
+  against its 450 ps budget (r23 794.8 ps); the other groups are within
+  theirs.
 
 Every open failure has a row in `signoff/pending`.
 
 | target (requirements) | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +9.0 ps (sign-off); top +4.3 ps (sign-off); flat timing -32.5 ps on 24 `l1_req_data` outputs | r24 (`a8d6686`); r23 (`f2bed99`) |
-| hold | 0 ps | partition +7.7 ps (sign-off); top -8.2 ps on 13 `cmd_data` inputs at the slow corner, -6.7 ps at the fast (sign-off); flat timing -53.3 ps slow on `cmd_data`, -7.4 ps fast on 127 endpoints | r24; r23 |
-| sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) | r23 bench |
-| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r23 bench |
-| sustained stream latency | 15 (specification, with the broadcast stage) | 13 in the workload run, 15 in the worst of four phases (`bench_phase_latency`) | r23 bench |
-| cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass | r24; r23 |
-| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top registers 500.4 to 582.1 ps, partition flops 471.5 to 563.5 ps, park-buffer clock pins up to 569.1 ps (PASS); partition alone 260.8 to 317.1 ps | r23; r24 |
-| skew across the hierarchy | 100 ps | 110.6 ps slow, 80.8 ps fast (own report, both levels, extracted; FAIL; r22 94.8 ps); the top's sign-off clocks check passes; partition alone 67.9 ps slow | r23; r24 |
-| hold buffers | under 10 % of cell area | partition 1.81 %, top 0.84 % (own check) | r24; r23 |
-| SLVT cells | 35 % | partition 0 %, top 0.08 % (29 cells, own check) | r24; r23 |
+| core clock, setup at the slow corner | 0 ps | partition +9.0 ps (sign-off); top +5.6 ps (sign-off); flat timing -7.2 ps on 2 `l1_req_data` outputs | r24 (`a8d6686`); r26 (`6622ff5`) |
+| hold | 0 ps | partition +7.7 ps (sign-off); top +0.9 ps at the fast corner (sign-off); flat timing -1.8 ps slow on 2 `cmd_data` inputs, -14.5 ps fast on 15 partition input registers, -13.1 ps shift fast | r24; r26 |
+| sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) | r26 sign-off bench |
+| cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r26 sign-off bench |
+| sustained stream latency | 15 (specification, with the broadcast stage) | 13 in the workload run, 15 in the worst of four phases (`bench_phase_latency`) | r26 sign-off bench |
+| cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass | r24; r26 |
+| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 482.3 to 612.3 ps (FAIL), partition flops 483.7 to 562.8 ps, park-buffer clock pins up to 574.4 ps; partition alone 260.8 to 317.1 ps | r26; r24 |
+| skew across the hierarchy | 100 ps | 130.0 ps slow, 105.3 ps fast (own report, both levels, extracted; FAIL; r23 110.6 ps); the top's sign-off clocks check passes; partition alone 67.9 ps slow | r26; r24 |
+| hold buffers | under 10 % of cell area | partition 1.81 %, top 2.21 % (own check) | r24; r26 |
+| SLVT cells | 35 % | partition 0 %, top 6.88 % (2,655 cells, own check) | r24; r26 |
 | partition utilization | 52 % at the start | 50.5 % at the start, 55.7 % routed | r24 |
-| outline (goal) | 13,748 / 152,905 um2 | 13,747 / 152,905 um2 (128.25 x 107.19, 553.0 x 276.5 um) | r24; r23 |
+| outline (goal) | 13,748 / 152,905 um2 | 13,747 / 152,905 um2 (128.25 x 107.19, 553.0 x 276.5 um) | r24; r26 |
 | channels between partitions | 12 um | 10 um | r07 |
-| static IR drop, partition / top | 1 % / 2 % | partition 0.45 % VDD, 0.45 % VSS; top 1.26 % VDD, 1.39 % VSS (sign-off; estimates) | r24; r23 |
-| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3, all on the park buffers' supply pads (a `tool:` row; `make pad-markers` passes) | r24; r23 |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS** (r24); top SIGNOFF FAIL on slack (hold) and levels, drc open (r23) | r24; r23 |
+| static IR drop, partition / top | 1 % / 2 % | partition 0.45 % VDD, 0.45 % VSS; top 1.39 % (sign-off; estimates) | r24; r26 |
+| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 821 markers of M4.W.3, all on the park buffers' supply pads (a `tool:` row; `make pad-markers` passes) | r24; r26 |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS** (r24); top SIGNOFF FAIL on electrical (58 slew pins), slack and levels on stale pending rows since removed, drc open (r26) | r24; r26 |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -85,40 +90,38 @@ top), the partition's budgets derived for the stage with no hold cell
 behind any input (r23, r24), **the partition through every stage to SIGNOFF
 PASS on this commit's constraints (r24)**, BUFx2 port buffers at both levels, each pin's
 own slew limit in the top's last eco step, the top through every stage to
-GDS on the stage (r23), the hand-off scripts for the whole block (abstract,
+GDS on the stage and on the budget views (r26), with the top's setup and
+hold passing in its sign-off, the hand-off scripts for the whole block (abstract,
 Liberty models, stand-alone constraints with the reference register written
 in, budget table, checksums and their check), the integration manual, and a
-picture of the real layout. The test command took 15.6 minutes on a clean
-clone of commit `b7983ea` (beside the top's global route stage) and passed.
+picture of the real layout. The test command took 18.8 minutes on a clean
+clone of commit `2376304` (beside the top's detailed route) and passed; the
+commits after it change the records, README and signoff/pending only.
 
 Open (each with its row in `signoff/pending`):
 
-- The top of this commit (r26) is not finished: its detailed route stood at
-  7 violations after six iterations at this commit, and its eco, final
-  stage, sign-off run and flat timing were not run. The table's rows for the
-  top are r23's.
-- The top does not meet the partition budgets. Its flow now reads budget
-  views of the partition (`scripts/budget_view.py`), so repair sizes the
-  spine for them, and flat timing fails a group that goes over its budget.
-  At r26's global route the worst budgeted input still missed by 204.5 ps
-  (`u_part3/ds_slot[0]`), 170 ps of it a hold cell at the register's output:
-  hold repair puts the near partitions' hold delay on the trunk that feeds
-  all eight. Hold cells on the branches at the near partitions' pins are the
-  next step.
-- The top's hold at the `cmd_data` inputs (-8.2 ps, sign-off): the BUFx2
-  port buffers gave up the delay that the HB3xp67 cells used to add, and the
-  eco adds no cells at the top.
-- Flat timing fails at the block's own ports (`l1_req_data` setup,
-  `cmd_data` hold), which it times against the mean of every register of
-  both levels, and by 7 ps at partition inputs at the fast corner.
+- The top's sign-off fails electrical: 58 partition input pins over their
+  100 ps slew limit (worst `u_part7/wv_fmt[1]` 248.6 ps at the slow corner);
+  r23 passed. The global route stage left 40 slew violators after its setup
+  repair for the budgets, and the eco makes swaps only; not traced further.
+- Flat timing fails: hold at the nearest partitions' input registers at the
+  fast corner (-14.5 ps func, -13.1 ps shift), where the views' hold
+  constraints are up to about 15 ps optimistic and the eco's SLVT swaps for
+  the budgets made the spine faster; -7.2 ps setup at two `l1_req_data`
+  outputs and -1.8 ps hold at two `cmd_data` inputs at the slow corner; and
+  the broadcast group's 470.4 ps against its 450 ps budget, 170 ps of which
+  came from a hold cell that hold repair put on the trunk of all eight
+  partitions at global route. Hold cells at the partition pins
+  (`flow/scripts/top_pin_hold.tcl`, tried on r26's tree database, not yet in
+  the flow) are the next step for both.
+- The flat clock report fails: the top's late flops reach 612.3 ps (limit
+  600) and skew is 130.0 ps slow, 105.3 ps fast (limit 100). The top's mean
+  now matches the partitions', its tail does not.
 - The top's DRC markers of M4.W.3 lie on the park buffers' supply pads, which
   the top's sign-off draws without the macro's pins (a `tool:` row); `make
-  pad-markers` stands in and places all 983 of r23's markers on such pads.
-- The flat clock report fails on r23: skew 110.6 ps at the slow corner
-  (limit 100 ps), from the top's latest register at 582.1 ps to a partition
-  flop at 471.5 ps; insertion passes (582.1 ps).
-- Not run on r23: the hand-off. The four-state reset run is part of the
-  test command and passed on the RTL of this commit.
+  pad-markers` stands in and places all 821 of r26's markers on such pads.
+- Not run on r26: the hand-off. Release 1.0 is not made: it waits for
+  closure.
 
 ## Use
 
