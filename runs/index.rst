@@ -276,15 +276,15 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      -
      -
    * - r26
-     - top from synthesis on the partition's budget views, the partition's insertion from flat timing, hold margin 15 ps at global route; global route on the budget views (figures here), detailed route at 7 violations after six iterations at the time of this commit
+     - top from synthesis on the partition's budget views, the partition's insertion from flat timing, hold margin 15 ps at global route; whole sign-off run SIGNOFF FAIL on electrical (58 slew pins; slack and levels failed on stale pending rows, then passed), drc open under its tool row; flat timing FAIL (func slow -7.2/-1.8 ps, fast hold -14.5 ps, broadcast 470.4 ps of 450); global route -204.5 ps on the budget views
      - ``6622ff5``
-     - -204.5 (budget views)
-     - -29,397 (budget views)
-     - +15.0
+     - +5.6 (top)
+     - 0
+     - +0.9 (top)
      - 3 gcells of one track (incremental)
-     - 7 (detailed route, unfinished)
-     - 36,940 at global route
-     - 116,306 (with the partitions' abstracts)
+     - router 0; 821 M4.W.3
+     - 28,302 synthesized
+     - 6,249 top cells
 
 The top's cell count and area in r01 include the eight partitions as
 instances, and its area counts their abstracts. r04 and r07 count the top's own

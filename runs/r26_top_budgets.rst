@@ -231,6 +231,16 @@ r24's partition report in the same build, in 26 minutes:
   route stage left 40 slew violators after its setup repair, which removed
   60 buffers on the budgeted paths, and the eco makes swaps only; not traced
   further. New pending row ``tbl_top:electrical``.
+- with the two stale rows removed and the new electrical row in place, a
+  repeat of these checks in its own folder
+  (``signoff run signoff/tbl_top.toml --only slack,levels,electrical --out
+  build/signoff/tbl_top_r26b``) gives slack PASS (30 of 30), levels PASS
+  and electrical OPEN under its row:
+
+  ::
+
+    SIGNOFF PARTIAL tbl_top (not signed off): 2 passed; open: electrical; not run: lock, design, ...
+
 - every other check passes: lock, size, placement, structure, crossings,
   design, equiv, grid, macros, bench, parasitics, coverage, corners,
   gatesim, power (575.1 mW), clocks, exceptions, constrained, sdc, rtl, ir,
