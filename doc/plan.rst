@@ -301,7 +301,9 @@ as the sign-off's port rule requires, and the views are written with that
 driver. Against a 100 ps slew this leaves their hold constraints about 18 ps
 on the safe side and their setup constraints about 20 ps short (``bc_mask[3]``
 at the slow corner: setup -193.6 ps against -175.1 ps), which flat timing
-measures. Run r23 timed the inputs at a 100 ps input transition
+measures. Flat timing of r26 found the hold side the other way at the
+nearest partitions at the fast corner: the top's sign-off passes their pins
+at +0.9 ps and flat timing misses their input registers by up to 14.5 ps. Run r23 timed the inputs at a 100 ps input transition
 instead, which the sign-off's port rule rejects. A BUFx8 reaches a pin 120 um
 of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
 98 ps), in a stage of about 67 ps, so a repeater every partition pitch
