@@ -82,6 +82,10 @@ flat-timing-bad-case:
 	  scripts/flat_timing.tcl > build/flat_timing/budget_bad.log 2>&1; status=$$?; \
 	  grep -E "^flat_.*_outside_|^PASS|^FAIL|^the " build/flat_timing/budget_bad.log; \
 	  test $$status -ne 0 && grep -q "^the wb group uses .* over its 100.0 ps budget" build/flat_timing/budget_bad.log
+	MODE=func CORNER=slow APPLY=tests/cases/flat_timing_joined_bad.tcl sta -no_init -no_splash -exit -threads $(NUM_CORES) \
+	  scripts/flat_timing.tcl > build/flat_timing/joined_bad.log 2>&1; status=$$?; \
+	  grep -E "^Found|^PASS|^FAIL|miss some" build/flat_timing/joined_bad.log; \
+	  test $$status -ne 0 && grep -q "^[1-9][0-9]* driver(s) with parasitics that miss some of their loads" build/flat_timing/joined_bad.log
 
 # the parasitics bad case must fail on its one loaded net without parasitics, whatever the slack
 .PHONY: flat-timing-parasitics-bad-case

@@ -58,8 +58,15 @@ foreach copy $copies {
 # reference was 270.7 ps at the fast corner against the top sign-off's 301.9 ps on the same layout)
 set ::clock_tree_built 1
 read_sdc $root/constraints/tbl_top.$mode.sdc
-# the output loads that the constraints set are timed only once the top's parasitics are read again
+# the output loads that the constraints set are timed only once the top's parasitics are read again, and
+# the partitions' after them: the top's file read alone again put back every net across a partition edge
+# as the top's part of it only, so that the loads beyond the pin had no wire (r26: 3,526 drivers
+# partially annotated; the wire from place11940 into u_part2/ds_entry[17] timed at 0.0 ps, 78.8 ps with
+# both read)
 read_spef $top_spef
+foreach copy $copies {
+  read_spef -path [get_full_name $copy] $part_spef
+}
 # the park buffer macros inside the partitions have a typical view only, which the partition's own
 # constraints derate by 10 % each way; the top's constraints never see a macro, so the derate is repeated
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
@@ -99,15 +106,20 @@ sta::report_parasitic_annotation_cmd "" 1
 set report [sta::redirect_string_end]
 set section ""
 set unannotated ""
+set partial ""
 set unloaded 0
 set bare {}
+set partial_names {}
 foreach line [split $report \n] {
   if {[regexp {^Found (\d+) unannotated drivers} $line -> unannotated]} {
     set section unannotated
     puts $line
-  } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+  } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
     set section partial
     puts $line
+  } elseif {$section eq "partial" && [regexp {^ (\S+)\s*$} $line -> name]} {
+    # a driver one space in; its loads without a wire follow two spaces in
+    lappend partial_names $name
   } elseif {$section eq "unannotated" && [regexp {^\s+(\S+)\s*$} $line -> name]} {
     # a name that cannot be found again counts as loaded, so that it is never passed unseen
     if {[load_count $name] == 0} {
@@ -128,6 +140,12 @@ if {$unannotated eq "" || $unloaded + [llength $bare] != $unannotated} {
   if {[llength $bare]} {
     lappend faults "[llength $bare] loaded net(s) without parasitics, the first driven by [lindex $bare 0]"
   }
+}
+# a driver whose parasitics miss some of its loads times them with no wire
+if {$partial eq "" || [llength $partial_names] != $partial} {
+  lappend faults "the partially annotated drivers of the parasitic annotation report could not be read"
+} elseif {$partial > 0} {
+  lappend faults "$partial driver(s) with parasitics that miss some of their loads, the first [lindex $partial_names 0]"
 }
 
 # slack
