@@ -5,7 +5,8 @@
 #          to regular threshold, where its pins have setup slack to spare; one that then leaves a pin
 #          under ECO_FAST_VT_SETUP_MARGIN of setup slack goes back;
 #   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN steps one
-#          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare;
+#          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare
+#          and more on paths into a partition input;
 #   slew   the driver of every input pin within ECO_SLEW_MARGIN % of its own slew limit steps one threshold
 #          faster, until the pin is inside the margin or the driver is SLVT.
 # The SLVT layout and libraries come in with TOP_LATE_VT (flow/tbl_top/config.mk), which only this step
@@ -92,6 +93,37 @@ proc faster {inst} {
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_FAST_VT_SETUP_MARGIN)
 
+# No cell on a path into a partition input with less than ECO_FAST_VT_PIN_HOLD ps of hold slack goes
+# faster, since the partition's fast view passes hold at its inputs by about 14 ps more than flat timing
+# of both levels finds (r26: u_part7/bc_data[249] +0.9 ps in the top's sign-off, -13.2 ps flat). The
+# cells of a path are swapped together on the slack found before the pass, so the margin covers one
+# path's swaps at once. The paths are read once a pass.
+set pin_hold_margin $::env(ECO_FAST_VT_PIN_HOLD)
+set partition_inputs {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -quiet [$inst getName]/*] {
+      if {[get_property $pin direction] eq "input" && ![get_property $pin is_clock]} {
+        lappend partition_inputs $pin
+      }
+    }
+  }
+}
+if {![llength $partition_inputs]} {
+  utl::error FLW 968 "eco_vt: no partition input pin found"
+}
+proc near_partition_hold {limit} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -to $::partition_inputs -slack_max $limit \
+                  -group_path_count 1000000 -endpoint_path_count 20 -unique_paths_to_endpoint] {
+    foreach point [get_property $path points] {
+      dict set pins [get_full_name [get_property $point pin]] 1
+    }
+  }
+  return $pins
+}
+set kept_for_pins 0
+
 # hold: the capture register, whose regular-threshold variant holds its data longer
 set to_regular 0
 set tried {}
@@ -167,6 +199,7 @@ for {set pass 0} {$pass < 6} {incr pass} {
   set paths [lmap end $ends {
     lmap point [get_property $end points] {get_full_name [get_property $point pin]}
   }]
+  set near_pins [near_partition_hold $pin_hold_margin]
   set count [llength $ends]
   set ends {}
   set chosen {}
@@ -183,6 +216,10 @@ for {set pass 0} {$pass < 6} {incr pass} {
       }
       set hold [get_property $pin slack_min]
       if {![string is double -strict $hold] || $hold < $hold_margin + 5} {
+        continue
+      }
+      if {[dict exists $near_pins $name]} {
+        incr kept_for_pins
         continue
       }
       set target [variant $inst $next]
@@ -237,6 +274,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
   set chosen {}
   set count 0
   set near [near_slew_limit $slew_factor]
+  set near_pins [near_partition_hold $pin_hold_margin]
   set matched 0
   foreach pin [get_pins -hierarchical *] {
     if {![dict exists $near [get_full_name $pin]]} {
@@ -251,6 +289,10 @@ for {set pass 0} {$pass < 2} {incr pass} {
       set inst [get_cells -of_objects $driver]
       set hold [get_property $driver slack_min]
       if {![string is double -strict $hold] || $hold < $hold_margin + 5} {
+        continue
+      }
+      if {[dict exists $near_pins [get_full_name $driver]]} {
+        incr kept_for_pins
         continue
       }
       set next [faster $inst]
@@ -283,8 +325,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d drivers for slew; %d SLVT cells" \
-  $to_regular $faster_cells $stepped $slvt]
+utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d drivers for slew; %d SLVT cells; %d choices held back for hold at partition inputs" \
+  $to_regular $faster_cells $stepped $slvt $kept_for_pins]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

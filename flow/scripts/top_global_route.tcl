@@ -80,7 +80,16 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 # fixed 1,516 endpoints in about 610 iterations, then spent more than 1,000 on one scan input that it
 # could not fix, inserting and taking back buffers (its -max_passes did not bound that).
 repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_ITERATIONS)
+# Setup repair takes buffers out (r26: 60 removed on the budgeted paths) and left 40 pins over their slew
+# limit on this stage's wires, 58 partition input pins over their 100 ps in the sign-off; slew and
+# capacitance are repaired again after it, and after each hold repair.
+log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
+# Hold at the partition pins first, on branches of their own (flow/scripts/top_pin_hold.tcl), with the
+# margin that the partition views' optimism at the nearest partitions asks (TOP_GRT_PIN_HOLD_MARGIN)
+source $::env(FLOW_SCRIPTS)/top_pin_hold.tcl
+pin_hold $::env(TOP_GRT_PIN_HOLD_MARGIN) $::env(TOP_GRT_PIN_HOLD_CELL) {*}$::env(TOP_GRT_PIN_HOLD_DELAYS)
 repair_timing_helper -hold -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS)
+log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
@@ -101,6 +110,7 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 global_route -start_incremental -allow_congestion
 log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0 -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS) \
   -verbose
+log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
 detailed_placement
 check_placement -verbose
 source $::env(FLOW_SCRIPTS)/connect_supplies.tcl

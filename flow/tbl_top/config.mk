@@ -127,6 +127,16 @@ export TOP_GRT_SLEW_MARGIN = 25
 # before the last pass) and missed by 8.2 ps on the routed wires, and the top's eco adds no cells
 export TOP_GRT_HOLD_MARGIN = 15
 export TOP_GRT_SETUP_ITERATIONS = 400
+# hold at the partition input pins, before the stage's hold repair, on delay cells of each pin's own
+# (flow/scripts/top_pin_hold.tcl): the margin (ps), the cell, and its delay at the fast and at the slow
+# corner (ps, at about 1 fF) with the setup slack that a pin keeps (ps). Without it, r26's hold repair
+# put a 170 ps HB4xp67 on the trunk of u_coal.ds_slot[0] into all eight partitions, for the hold of the
+# nearest ones. The margin is the stage's hold margin and 15 ps more, since the partition's fast view
+# passes hold at its inputs by about 14 ps more than flat timing of both levels finds (r26:
+# u_part7/bc_data[249] +0.9 ps in the top's sign-off, -13.2 ps flat with the wires joined at the pins)
+export TOP_GRT_PIN_HOLD_MARGIN = 30
+export TOP_GRT_PIN_HOLD_CELL = HB1xp67_ASAP7_75t_R
+export TOP_GRT_PIN_HOLD_DELAYS = 13 34 20
 export TOP_GRT_HOLD_ITERATIONS = 700
 # in r17 the router stopped at 7 overflows in three gcells, each holding a partition scan_in pin on M5
 # 0.8 um from a partition corner, where the partition's blockages leave the gcell no capacity at all;
@@ -164,6 +174,9 @@ export ECO_DRV_ONLY_VIOLATORS = 1
 # step and the final stage, so that no earlier stage chooses an SLVT cell. SLVT may be up to 35 % of the
 # cells (Brachiopod-TBL requirements, item 11).
 export ECO_FAST_VT_SETUP_MARGIN = 10
+# no cell on a path into a partition input under this hold slack (ps) goes faster, for the fast view's
+# optimism at the partition inputs (routing section, TOP_GRT_PIN_HOLD_MARGIN)
+export ECO_FAST_VT_PIN_HOLD = 30
 export TOP_LATE_VT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export TOP_LATE_VT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ifneq ($(TOP_LATE_VT),)
