@@ -301,9 +301,15 @@ as the sign-off's port rule requires, and the views are written with that
 driver. Against a 100 ps slew this leaves their hold constraints about 18 ps
 on the safe side and their setup constraints about 20 ps short (``bc_mask[3]``
 at the slow corner: setup -193.6 ps against -175.1 ps), which flat timing
-measures. Flat timing of r26 found the hold side the other way at the
-nearest partitions at the fast corner: the top's sign-off passes their pins
-at +0.9 ps and flat timing misses their input registers by up to 14.5 ps. Run r23 timed the inputs at a 100 ps input transition
+measures. Flat timing of r26 (re-timed with both levels' wires joined at the
+pins) found the hold side the other way at the fast corner: the top's
+sign-off passes ``u_part7/bc_data[249]`` at +0.9 ps and flat timing misses
+its input register by 13.2 ps, so the views are optimistic for hold by about
+14 ps there (cause not taken apart). The top's global route stage therefore
+holds every partition input pin to 30 ps of hold on the views, the stage's
+15 ps margin and 15 ps for that difference, on delay cells at the pin, and
+the eco's threshold swaps leave paths into partition inputs under 30 ps of
+hold alone. Run r23 timed the inputs at a 100 ps input transition
 instead, which the sign-off's port rule rejects. A BUFx8 reaches a pin 120 um
 of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
 98 ps), in a stage of about 67 ps, so a repeater every partition pitch

@@ -276,7 +276,7 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      -
      -
    * - r26
-     - top from synthesis on the partition's budget views, the partition's insertion from flat timing, hold margin 15 ps at global route; whole sign-off run SIGNOFF FAIL on electrical (58 slew pins; slack and levels failed on stale pending rows, then passed), drc open under its tool row; flat timing FAIL (func slow -7.2/-1.8 ps, fast hold -14.5 ps, broadcast 470.4 ps of 450); global route -204.5 ps on the budget views
+     - top from synthesis on the partition's budget views, the partition's insertion from flat timing, hold margin 15 ps at global route; whole sign-off run SIGNOFF FAIL on electrical (58 slew pins; slack and levels failed on stale pending rows, then passed), drc open under its tool row; flat timing FAIL, re-timed after the script was mended (func slow setup -33.6 ps, fast hold -13.2 ps, broadcast 457.9 ps of 450; first reported -7.2/-1.8 ps, -14.5 ps and 470.4 ps with the partition side of every crossing net dropped); global route -204.5 ps on the budget views
      - ``6622ff5``
      - +5.6 (top)
      - 0

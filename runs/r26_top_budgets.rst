@@ -249,7 +249,10 @@ r24's partition report in the same build, in 26 minutes:
 Flat timing
 -----------
 
-``make flat-timing`` on r26's top and r24's partition:
+``make flat-timing`` on r26's top and r24's partition, as first run. These
+figures are wrong: the script dropped the partition's side of every net
+across a partition edge (see "Flat timing re-timed" below, which replaces
+them):
 
 .. list-table::
    :header-rows: 1
@@ -296,6 +299,62 @@ partition pins, with a margin for that difference, are the next step.
 The slow-corner misses at the block's ports are 13 ps now where they were
 78 ps: the top's sign-off puts ``l1_req_data[28]`` at +5.6 ps and flat
 timing at -7.2 ps.
+
+Flat timing re-timed
+--------------------
+
+The flat timing script read the top's SPEF a second time after the
+constraints, so that the output loads they set are timed, and that second
+read put back every net across a partition edge as the top's part alone:
+3,526 drivers were partially annotated, and the loads beyond each partition
+pin were timed with no wire and the driver's slew. The first run's report
+said so (``Found 3526 partially unannotated drivers``), but the script
+counted only drivers with no parasitics at all. On ``ds_entry[17]`` into
+``u_part2`` the wire from ``place11940`` to the partition's input buffer
+took 0.0 ps; with both files read it takes 78.8 ps (39.4 fF, 181.7 ps of
+slew at the pin). The script now reads every copy's parasitics again after
+the top's, and fails on any partially annotated driver; the bad case
+``tests/cases/flat_timing_joined_bad.tcl`` reads the top's file alone again
+and fails on 3,526 of them (commit ``1c0fa01``). The flat clock report
+reads each file once and is unchanged (checked at the fast corner: the
+same figures to 0.1 ps).
+
+r26 re-timed with the mended script (own run on r26's final netlist and
+parasitics, which the r27 build has since replaced):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func slow
+     - -33.6 ps on 2 (``scan_out[30]``, ``scan_out[28]``)
+     - +20.0 ps
+   * - func fast
+     - +163.9 ps
+     - -13.2 ps on 63
+   * - shift slow
+     - +810.7 ps
+     - +22.9 ps
+   * - shift fast
+     - +876.7 ps
+     - -13.2 ps on 59
+
+Time outside the partition at the slow corner (budget): broadcast 457.9 ps
+(450), descriptors 414.6, formats 371.4, writeback select 384.6, reset
+299.2 (450 each), writeback 474.0 (500).
+
+The worst setup path leaves ``u_part7/g_fmt[3].fmt_q[1]`` (clock 539.1 ps)
+through the partition's scan-out buffers and two top wires of 100.7 and
+90.6 ps (304.3 and 278.5 ps of slew at ``place15907`` and ``place15906``)
+to ``scan_out[30]``, which the functional constraints time against the
+port's 250 ps output delay; the top's sign-off, on the view, passes every
+output port (worst +5.6 ps, ``l1_req_data[28]``). The worst hold path is
+``u_trk.bc_data[249]`` to ``u_part7/bc_data_q[249]``: +0.9 ps in the top's
+sign-off, -13.2 ps flat, so the fast view passes hold at the partition's
+inputs by about 14 ps more than flat timing finds (cause not taken apart).
+The ``ds_entry[17]`` path of the first run passes at +49.6 ps.
 
 Own checks
 ----------

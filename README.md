@@ -42,20 +42,21 @@ R10), and the bench, the protocol model and the specification follow it.
   failed only on their stale pending rows, which were removed (setup
   +5.6 ps, hold +0.9 ps); drc is open under its `tool:` row (821 M4.W.3
   markers, all on the park buffers' supply pads, `make pad-markers` PASS).
-- **Flat timing** (r26): **FAIL**: func slow setup -7.2 ps on 2
-  `l1_req_data` outputs and hold -1.8 ps on 2 `cmd_data` inputs (r23 -32.5
-  and -53.3 ps), hold -14.5 ps at the fast corner (15 partition input
-  registers of the nearest partitions) and -13.1 ps in shift fast; shift
-  slow passes. The broadcast group uses 470.4 ps outside the partition
-  against its 450 ps budget (r23 794.8 ps); the other groups are within
-  theirs.
+- **Flat timing** (r26, re-timed with the mended script of commit
+  `1c0fa01`, which reads both levels' wires of every net across a partition
+  edge; the first run had timed 3,526 such nets on the top's side only):
+  **FAIL**: func slow setup -33.6 ps on 2 `scan_out` outputs, hold +20.0 ps;
+  func fast hold -13.2 ps on 63 partition input registers and shift fast
+  -13.2 ps on 59; shift slow passes. The broadcast group uses 457.9 ps
+  outside the partition against its 450 ps budget; the other groups are
+  within theirs.
 
 Every open failure has a row in `signoff/pending`.
 
 | target (requirements) | limit | measured | run (commit) |
 |---|---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +9.0 ps (sign-off); top +5.6 ps (sign-off); flat timing -7.2 ps on 2 `l1_req_data` outputs | r24 (`a8d6686`); r26 (`6622ff5`) |
-| hold | 0 ps | partition +7.7 ps (sign-off); top +0.9 ps at the fast corner (sign-off); flat timing -1.8 ps slow on 2 `cmd_data` inputs, -14.5 ps fast on 15 partition input registers, -13.1 ps shift fast | r24; r26 |
+| core clock, setup at the slow corner | 0 ps | partition +9.0 ps (sign-off); top +5.6 ps (sign-off); flat timing -33.6 ps on 2 `scan_out` outputs | r24 (`a8d6686`); r26 (`6622ff5`, flat re-timed with `1c0fa01`) |
+| hold | 0 ps | partition +7.7 ps (sign-off); top +0.9 ps at the fast corner (sign-off); flat timing +20.0 ps slow, -13.2 ps fast on 63 partition input registers, -13.2 ps shift fast | r24; r26 (flat re-timed) |
 | sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) | r26 sign-off bench |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) | r26 sign-off bench |
 | sustained stream latency | 15 (specification, with the broadcast stage) | 13 in the workload run, 15 in the worst of four phases (`bench_phase_latency`) | r26 sign-off bench |
@@ -104,16 +105,13 @@ Open (each with its row in `signoff/pending`):
   100 ps slew limit (worst `u_part7/wv_fmt[1]` 248.6 ps at the slow corner);
   r23 passed. The global route stage left 40 slew violators after its setup
   repair for the budgets, and the eco makes swaps only; not traced further.
-- Flat timing fails: hold at the nearest partitions' input registers at the
-  fast corner (-14.5 ps func, -13.1 ps shift), where the views' hold
-  constraints are up to about 15 ps optimistic and the eco's SLVT swaps for
-  the budgets made the spine faster; -7.2 ps setup at two `l1_req_data`
-  outputs and -1.8 ps hold at two `cmd_data` inputs at the slow corner; and
-  the broadcast group's 470.4 ps against its 450 ps budget, 170 ps of which
-  came from a hold cell that hold repair put on the trunk of all eight
-  partitions at global route. Hold cells at the partition pins
-  (`flow/scripts/top_pin_hold.tcl`, tried on r26's tree database, not yet in
-  the flow) are the next step for both.
+- Flat timing fails (r26, re-timed): hold at partition input registers at
+  the fast corner (-13.2 ps func and shift), where the views pass hold by
+  about 14 ps more than flat timing finds; -33.6 ps setup at two `scan_out`
+  outputs, behind two long top wires from `u_part7`; and the broadcast
+  group's 457.9 ps against its 450 ps budget. The global route stage now
+  holds every partition pin to 30 ps of hold on delay cells of its own
+  (`flow/scripts/top_pin_hold.tcl`), in r27.
 - The flat clock report fails: the top's late flops reach 612.3 ps (limit
   600) and skew is 130.0 ps slow, 105.3 ps fast (limit 100). The top's mean
   now matches the partitions', its tail does not.
