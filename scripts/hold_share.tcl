@@ -35,8 +35,9 @@ foreach inst [$block getInsts] {
     incr slvt_cells
   }
 
-  # repair_timing names the buffers of hold repair hold1, hold2 and so on
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # repair_timing names the buffers of hold repair hold1, hold2 and so on; the top's global route stage
+  # names its delay cells at the partition pins pin_hold_<pin>_<n> (flow/scripts/top_pin_hold.tcl)
+  if {[regexp {^(hold[0-9]+|pin_hold_.+)$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + $cell_area}]
     dict incr hold_masters [$master getName]
