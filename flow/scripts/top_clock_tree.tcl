@@ -651,51 +651,48 @@ set target [lindex $means [expr {int(0.90 * ([llength $means] - 1))}]]
 utl::info FLW 979 [format "leaf nets from %.1f to %.1f ps, median %.1f" [expr {[lindex $means 0] * 1e12}] \
   [expr {[lindex $means end] * 1e12}] [expr {[lindex $means [expr {[llength $means] / 2}]] * 1e12}]]
 # late leaves
-# Leaf nets more than 15 ps after the target get a repeater halfway along the first wire over 80 um on
-# the way up from their leaf buffer, through at most four buffers. In the gate h-tree trial the latest
-# registers (up to 646 ps against a median near 575) hung on leaf buffers 165 um from their driver, whose
-# wire alone cost 165 ps; on a wire of 52 um a repeater made its leaf later, not earlier. In r26 the two
-# latest top registers (612.3 and 604.0 ps at the slow corner on the sign-off's wires, against a mean of
-# 515.6) hung on leaf buffers 19 um below a feed buffer that was itself 191 um from its driver, where
-# only the wire into the leaf buffer was looked at.
+# Leaf nets more than 15 ps after the target get a repeater halfway along the wire into their leaf
+# buffer, where that wire is over 80 um long. In the gate h-tree trial the latest registers (up to 646 ps
+# against a median near 575) hung on leaf buffers 165 um from their driver, whose wire alone cost 165 ps;
+# on a wire of 52 um a repeater made its leaf later, not earlier. r27 also looked above the leaf buffer,
+# through up to four buffers, and put two BUFx8 on the 190 um wire from a leaf buffer to a feed buffer of
+# the feed step's: the registers below came 41 ps later (655.1 ps), so the step looks at the leaf's own
+# wire only; the feed step's far runs are the cause and are left open.
 set repeaters 0
 dict for {name mean} $leaves {
   if {$mean <= $target + 15e-12} {
     continue
   }
-  set below NULL
+  set leaf_driver NULL
   foreach iterm [[$block findNet $name] getITerms] {
     if {[$iterm isOutputSignal]} {
-      set below [$iterm getInst]
+      set leaf_driver [$iterm getInst]
     }
   }
-  for {set level 0} {$level < 4} {incr level} {
-    if {$below eq "NULL" || ![string match BUF* [[$below getMaster] getName]]} {
-      break
-    }
-    set input [$below findITerm A]
-    set input_net [$input getNet]
-    set driver NULL
-    foreach iterm [$input_net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "NULL"} {
-      break
-    }
-    lassign [$driver getLocation] dx dy
-    lassign [$below getLocation] lx ly
-    if {abs($dx - $lx) + abs($dy - $ly) > [ord::microns_to_dbu 80]} {
-      set net [add_buffer $leaf_master [ord::dbu_to_microns [expr {($dx + $lx) / 2}]] \
-        [ord::dbu_to_microns [expr {($dy + $ly) / 2}]] $input_net]
-      $input disconnect
-      $input connect $net
-      incr repeaters
-      break
-    }
-    set below $driver
+  if {$leaf_driver eq "NULL" || ![string match BUF* [[$leaf_driver getMaster] getName]]} {
+    continue
   }
+  set input [$leaf_driver findITerm A]
+  set input_net [$input getNet]
+  set driver NULL
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "NULL"} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  lassign [$leaf_driver getLocation] lx ly
+  if {abs($dx - $lx) + abs($dy - $ly) <= [ord::microns_to_dbu 80]} {
+    continue
+  }
+  set net [add_buffer $leaf_master [ord::dbu_to_microns [expr {($dx + $lx) / 2}]] \
+    [ord::dbu_to_microns [expr {($dy + $ly) / 2}]] $input_net]
+  $input disconnect
+  $input connect $net
+  incr repeaters
 }
 utl::info FLW 982 "$repeaters repeaters on long wires into late leaf buffers"
 
