@@ -715,8 +715,14 @@ What was not checked
   Liberty views, read the partitions through that view and do not see the
   miss. Outside the partition the broadcast group uses 733.6 ps against the
   600 ps budget of r22 and the writeback outputs 545.7 ps against 500 ps.
-  The present views carry a 100 ps slew limit on the partition's inputs,
-  and flat timing has not yet been run on a layout built to them.
+  The present views carry a 100 ps slew limit on the partition's inputs.
+  The flat timing figures of r22 to r26 were taken with the partition's side
+  of every net across a partition edge left out (a fault of the flat timing
+  script, mended in commit ``1c0fa01``); on a later layout (r27, not yet
+  the hand-off's) flat timing with both sides misses hold at the fast corner
+  by 3.8 ps at 8 partition input registers and setup at ``scan_out[30]`` by
+  67.5 ps, and the partition's fast view passes hold at its inputs by about
+  14 ps more than flat timing finds (runs/r27).
 - The top's margins are thin, with setup +1.4 ps at the slow corner on an
   input port path (``cmd_data[105]``) and hold +1.7 ps at the fast corner.
 - The clock report reading the top from its database alone was not run.

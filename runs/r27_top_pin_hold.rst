@@ -297,7 +297,13 @@ the partitions' 301.3 to 375.1 ps.
 Not done
 --------
 
-The hand-off was not run on r27. No eco with new cells was tried for the
+``make handoff RUN=r27`` ran on the final files (the flow's stages held as
+they were, ``make -o build/stamps/tbl_top/final.done``, since the clock tree
+script had changed after the run): its check passed on 19 views; the
+block's own Liberty models time it at setup -1.40 ps and hold 18.54 ps slow,
++115.79 and +15.58 ps typical, +182.74 and +4.47 ps fast, and the
+stand-alone constraints repeat the top's timing to 0.00 ps in both modes at
+every corner. No eco with new cells was tried for the
 26 slew pins and the two slack misses (the top's eco makes swaps only). The
 partition was not built again (its stages hash the same as r24's), and its
 views still carry the hold optimism measured above.

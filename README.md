@@ -129,8 +129,9 @@ Open (each with its row in `signoff/pending`):
 - The top's DRC markers of M4.W.3 lie on the park buffers' supply pads, which
   the top's sign-off draws without the macro's pins (a `tool:` row); `make
   pad-markers` stands in and places all 731 of r27's markers on such pads.
-- Not run on r27: the hand-off. Release 1.0 is not made: it waits for
-  closure.
+- The hand-off ran on r27 (`make handoff RUN=r27`, check passed); the
+  integration manual still gives r22's figures. Release 1.0 is not made: it
+  waits for closure.
 
 ## Use
 
