@@ -194,7 +194,11 @@ Sign-off
 The slack and electrical rows were added to ``signoff/pending`` after this
 run (a new row for slack, new figures for electrical), and the four open
 checks were repeated in their own ``--out``
-(``build/signoff/tbl_top_r27b``; see the run index for its verdict).
+(``build/signoff/tbl_top_r27b``, ``--only slack,electrical,drc,levels``)::
+
+   SIGNOFF PARTIAL tbl_top (not signed off): 1 passed; open: drc, slack, electrical; not run: ...
+
+Every failure of the three lies under its pending row, and levels passes.
 
 Flat timing
 -----------

@@ -99,10 +99,10 @@ on both sides and a check that fails when a load has none, the hand-off
 scripts for the whole block (abstract, Liberty models, stand-alone
 constraints with the reference register written in, budget table, checksums
 and their check), the integration manual, and a picture of the real layout.
-The test command took 17.5 minutes on a clean clone of commit `13fb378`
-(beside the top's detailed route) and passed; the commits after it change
-the records, README, signoff/pending, the hold share script (outside the
-test command) and the top's clock tree script (outside the test command).
+The test command took 20.3 minutes on a clean clone of commit `eeac61e`
+(beside the hand-off and a sign-off run) and passed, and 17.5 minutes on
+`13fb378`; the commits after `eeac61e` change the records, README and the
+integration manual only.
 
 Open (each with its row in `signoff/pending`):
 
