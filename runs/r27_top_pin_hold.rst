@@ -191,6 +191,28 @@ Sign-off
      - pass
      - pass
 
+The worst setup path of the sign-off (func, slow corner; ns), from its
+``timing/func/SS/setup.rpt``, data part and capture:
+
+::
+
+   0.4200    0.9369 ^ input external delay
+   0.0067    0.9436 ^ l1_req_ready (in)
+   0.0216    0.9652 ^ wire6260/Y (BUFx16f_ASAP7_75t_SL)
+   0.0460    1.0112 ^ rebuffer18714/Y (BUFx10_ASAP7_75t_SL)
+   0.0661    1.0773 ^ rebuffer18713/Y (BUFx10_ASAP7_75t_SL)
+   0.0629    1.1402 ^ _45790_/Y (OA21x2_ASAP7_75t_SL)
+   0.0004    1.1406 ^ u_coal.u_icg_head.u_cell/ENA (ICGx1_ASAP7_75t_R)
+             1.2326 ^ u_coal.u_icg_head.u_cell/CLK (ICGx1_ASAP7_75t_R)
+  -0.0300    1.2026   clock uncertainty
+  -0.0651    1.1375   library setup time
+            -0.0031   slack (VIOLATED)
+
+The input's delay is set from the port registers' mean clock arrival
+(0.5169 ns from ``u_trk.g_slot_lanes[1].ready[13]``), while the clock gate's
+clock arrives at 0.2896 ns, ahead of its leaves by design; every data cell
+is SLVT already.
+
 The slack and electrical rows were added to ``signoff/pending`` after this
 run (a new row for slack, new figures for electrical), and the four open
 checks were repeated in their own ``--out``
