@@ -1,12 +1,14 @@
 # The top's last eco step: threshold swaps, on the database that the eco wrote, with SLVT among the
 # flavours. Every swap keeps the cell's outline, pins and wires, so nothing is placed or routed again.
-# Three kinds, in this order, each against the eco's own extraction after its repair (5_4_eco_after.spef):
+# Four kinds, in this order, each against the eco's own extraction after its repair (5_4_eco_after.spef):
 #   hold   the capture register of every endpoint whose hold slack is under ECO_HOLD_MARGIN goes from low
 #          to regular threshold, where its pins have setup slack to spare; one that then leaves a pin
 #          under ECO_FAST_VT_SETUP_MARGIN of setup slack goes back;
 #   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN steps one
 #          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare
 #          and more on paths into a partition input;
+#   gates  with ECO_VT_GATES, a clock gate whose enable misses setup steps one threshold faster, where no
+#          register below it loses setup slack under 0 ps or hold slack under ECO_HOLD_MARGIN;
 #   slew   the driver of every input pin within ECO_SLEW_MARGIN % of its own slew limit steps one threshold
 #          faster, until the pin is inside the margin or the driver is SLVT.
 # The SLVT layout and libraries come in with TOP_LATE_VT (flow/tbl_top/config.mk), which only this step
@@ -240,6 +242,113 @@ for {set pass 0} {$pass < 6} {incr pass} {
   }
 }
 
+# clock gates: a gate whose enable misses setup steps one threshold faster (ECO_VT_GATES), for a smaller
+# setup time and an earlier gated clock (ICGx1 at the slow corner: 65 ps of setup at regular threshold,
+# 47 ps at low, 40 ps at SLVT, and 9 ps less from CLK to GCLK a step). The registers below the gate take
+# its clock earlier, so the swap is kept only where none of their data pins loses setup slack under
+# 0 ps or hold slack under ECO_HOLD_MARGIN that it had before. In r27 l1_req_ready into the enable of
+# u_coal.u_icg_head missed by 3.1 ps, over 300 um from the east edge, with every data cell SLVT already.
+proc gated_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output NULL
+    foreach other [$inst getITerms] {
+      if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "CLOCK"} {
+        set output [$other getNet]
+      }
+    }
+    if {$output eq "NULL"} {
+      lappend found [$inst getName]
+    } else {
+      lappend found {*}[gated_registers $output]
+    }
+  }
+  return [lsort -unique $found]
+}
+proc data_slacks {names} {
+  set slacks {}
+  foreach name $names {
+    foreach pin [get_pins -quiet -of_objects [get_cells $name]] {
+      if {[get_property $pin direction] ni {input output} || [get_property $pin is_clock]} {
+        continue
+      }
+      dict set slacks [get_full_name $pin] [list [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  return $slacks
+}
+set gates_faster 0
+if {[env_var_exists_and_non_empty ECO_VT_GATES]} {
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set names [lmap end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 5000 -endpoint_path_count 1] {
+      get_full_name [get_property $end endpoint]
+    }]
+    set swapped 0
+    set back 0
+    foreach name $names {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        continue
+      }
+      set inst [get_cells -of_objects $pin]
+      if {![get_property $inst is_clock_gate]} {
+        continue
+      }
+      set next [faster $inst]
+      set target [expr {$next eq "" ? "" : [variant $inst $next]}]
+      if {$target eq ""} {
+        continue
+      }
+      set original [get_property $inst ref_name]
+      set slack [get_property $pin slack_max]
+      set gclk NULL
+      foreach iterm [[$block findInst [get_full_name $inst]] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set gclk [$iterm getNet]
+        }
+      }
+      if {$gclk eq "NULL"} {
+        continue
+      }
+      set below [gated_registers $gclk]
+      set before [data_slacks $below]
+      swap $inst $target
+      sta::arrivals_invalid
+      set keep [expr {[get_property $pin slack_max] > $slack}]
+      dict for {data slacks} [data_slacks $below] {
+        lassign [dict get $before $data] setup_before hold_before
+        lassign $slacks setup hold
+        if {[string is double -strict $setup] && [string is double -strict $setup_before] &&
+            $setup < 0 && $setup < $setup_before} {
+          set keep 0
+        }
+        if {[string is double -strict $hold] && [string is double -strict $hold_before] &&
+            $hold < $hold_margin && $hold < $hold_before} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr swapped
+        utl::info FLW 969 [format "eco_vt gate %s: %s to %s, enable %.1f to %.1f ps, %d registers below" \
+          [get_full_name $inst] $original $target $slack [get_property $pin slack_max] [llength $below]]
+      } else {
+        swap $inst $original
+        sta::arrivals_invalid
+        incr back
+      }
+    }
+    incr gates_faster $swapped
+    utl::info FLW 969 "eco_vt gate pass $pass: $swapped clock gates one threshold faster, $back back"
+    if {$swapped == 0} {
+      break
+    }
+  }
+}
+
 # slew: input pins within the margin of their own limit, by their net's driver
 # Each pin's limit is read from the slew report, since the partition's view puts a tighter limit on its
 # inputs than the flow constraints' 320 ps on every other pin.
@@ -325,8 +434,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d drivers for slew; %d SLVT cells; %d choices held back for hold at partition inputs" \
-  $to_regular $faster_cells $stepped $slvt $kept_for_pins]
+utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d clock gates, %d drivers for slew; %d SLVT cells; %d choices held back for hold at partition inputs" \
+  $to_regular $faster_cells $gates_faster $stepped $slvt $kept_for_pins]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -657,7 +657,7 @@ utl::info FLW 979 [format "leaf nets from %.1f to %.1f ps, median %.1f" [expr {[
 # on a wire of 52 um a repeater made its leaf later, not earlier. r27 also looked above the leaf buffer,
 # through up to four buffers, and put two BUFx8 on the 190 um wire from a leaf buffer to a feed buffer of
 # the feed step's: the registers below came 41 ps later (655.1 ps), so the step looks at the leaf's own
-# wire only; the feed step's far runs are the cause and are left open.
+# wire only; the stragglers step below takes those registers.
 set repeaters 0
 dict for {name mean} $leaves {
   if {$mean <= $target + 15e-12} {
@@ -722,6 +722,58 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
+
+# stragglers
+# A free register (one reached from the register root through buffers only, no clock gate) whose own
+# arrival is more than TOP_STRAGGLER ps after the leaf target moves to the free leaf net nearest to it,
+# within TOP_STRAGGLER_REACH um of the leaf's driver, whose mean arrival lies within 10 ps of the target.
+# In r27 four registers near the west end of the spine (part_rst_n[4], u_apb.format_table[2][0],
+# u_coal.ds_lanes[0] and [3]) hung on a copy of a leaf driver placed among them and fed from a leaf buffer
+# 190 um east: 601 to 655 ps on the routed wires at the slow corner, against at most 562 ps for every
+# other top register. A repeater on that wire made them later (two BUFx8, +41 ps). The register keeps
+# its root, so no register changes its clock or its gate, and the leaf steps above stand.
+set straggler [expr {$::env(TOP_STRAGGLER) * 1e-12}]
+set straggler_reach [ord::microns_to_dbu $::env(TOP_STRAGGLER_REACH)]
+set free [free_leaves $register_net]
+set leaves [leaf_arrivals]
+set near_target {}
+dict for {name leaf} $free {
+  if {[dict exists $leaves $name] && abs([dict get $leaves $name] - $target) <= 10e-12} {
+    lassign $leaf net x y
+    dict set near_target $name [list $net $x $y]
+  }
+}
+set moved_registers 0
+dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set net [$iterm getNet]
+  if {![dict exists $free [$net getName]] || [dict get $corners slow] <= $target + $straggler} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found px py
+  set best NULL
+  set best_distance $straggler_reach
+  dict for {name leaf} $near_target {
+    lassign $leaf leaf_net lx ly
+    set distance [expr {abs($px - $lx) + abs($py - $ly)}]
+    if {$leaf_net ne $net && $distance <= $best_distance} {
+      set best $leaf_net
+      set best_distance $distance
+    }
+  }
+  if {$best eq "NULL"} {
+    utl::info FLW 986 [format "straggler %s at %.1f ps: no free leaf near the target within reach" \
+      [[$iterm getInst] getName] [expr {[dict get $corners slow] * 1e12}]]
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  utl::info FLW 986 [format "straggler %s at %.1f ps (target %.1f): onto %s, %.1f um from its driver" \
+    [[$iterm getInst] getName] [expr {[dict get $corners slow] * 1e12}] [expr {$target * 1e12}] \
+    [$best getName] [ord::dbu_to_microns $best_distance]]
+  incr moved_registers
+}
+utl::info FLW 987 "$moved_registers straggling registers onto leaf nets near the target"
 
 # delay match
 # The top's registers are held to the partition pins' arrival plus the partition's own mean insertion

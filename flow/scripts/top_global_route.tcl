@@ -44,6 +44,101 @@ proc end_incremental_route {args} {
   }
 }
 
+# the platform's layer values, scaled where the routed extraction runs above them (flow/scripts/top_layer_rc.tcl)
+source $::env(FLOW_SCRIPTS)/top_layer_rc.tcl
+top_layer_rc $::env(TOP_GRT_LAYER_RC)
+
+# partition output buffers
+# A partition output whose nearest load lies more than TOP_GRT_PIN_BUFFER_REACH um from its pin gets a
+# buffer of the top's at the pin, just outside the partition, which then drives the net. In r27 the
+# placement's buffers of 22 scan_out pins lay 33 to 206 um from their pins; u_part7/scan_out[2]'s output
+# buffer inside the partition drove 166 um of top wire (137.5 ps, 413 ps of slew at the first top
+# buffer in flat timing of both levels), where the partition's view, written for its own output load,
+# put scan_out[30] at -1.4 ps and flat timing at -67.5 ps.
+proc pin_buffer_fence {x y} {
+  foreach region [[ord::get_db_block] getRegions] {
+    foreach box [$region getBoundaries] {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        return [[ord::get_db_block] findGroup [$region getName]]
+      }
+    }
+  }
+  return NULL
+}
+set block [ord::get_db_block]
+set pin_buffer_master [[ord::get_db] findMaster $::env(TOP_GRT_PIN_BUFFER_CELL)]
+set reach [ord::microns_to_dbu $::env(TOP_GRT_PIN_BUFFER_REACH)]
+set gap [ord::microns_to_dbu 1.0]
+set pin_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        lassign [$other getAvgXY] found ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$nearest eq "" || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      set pin_box [$bterm getBBox]
+      set distance [expr {abs([$pin_box xMin] - $x) + abs([$pin_box yMin] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+      }
+    }
+    if {$nearest eq "" || $nearest <= $reach} {
+      continue
+    }
+    # just outside the edge that the pin lies on
+    set edges [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    set edge [lsearch -exact $edges [tcl::mathfunc::min {*}$edges]]
+    set bx [expr {$edge == 0 ? [$box xMin] - $gap - [$pin_buffer_master getWidth] : ($edge == 1 ? [$box xMax] + $gap : $x)}]
+    set by [expr {$edge == 2 ? [$box yMin] - $gap - [$pin_buffer_master getHeight] : ($edge == 3 ? [$box yMax] + $gap : $y)}]
+    set buffer [odb::dbInst_create $block $pin_buffer_master pin_buffer_[incr pin_buffers]]
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    set group [pin_buffer_fence $bx $by]
+    if {$group ne "NULL"} {
+      $group addInst $buffer
+    }
+    set output [odb::dbNet_create $block pin_buffer_${pin_buffers}_net]
+    foreach other [$net getITerms] {
+      if {$other ne $iterm} {
+        $other disconnect
+        $other connect $output
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $output
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    utl::info FLW 959 [format "partition output %s/%s: nearest load %.1f um away, buffer at the pin" \
+      [$inst getName] [[$iterm getMTerm] getName] [ord::dbu_to_microns $nearest]]
+  }
+}
+if {$pin_buffers > 0} {
+  set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  detailed_placement
+  check_placement -verbose
+  source $::env(FLOW_SCRIPTS)/connect_supplies.tcl
+}
+utl::info FLW 958 "$pin_buffers partition outputs buffered at their pins"
+
 set access_args {}
 append_env_var access_args dbProcessNode -db_process_node 1
 append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1

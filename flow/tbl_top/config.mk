@@ -106,6 +106,11 @@ export TOP_LEAF_SLEW = 55
 export TOP_FEED_FANOUT = 16
 export TOP_FEED_SLEW = 60
 export TOP_FEED_RUN = 40
+# free registers more than TOP_STRAGGLER ps after the leaf target (slow corner, placement wires) move to
+# the nearest free leaf near the target, within TOP_STRAGGLER_REACH um of its driver (r27: four at
+# 601 to 655 ps on a copy fed from 190 um away)
+export TOP_STRAGGLER = 25
+export TOP_STRAGGLER_REACH = 40
 # hold is repaired on the global route's wires only: on placement wires the tree's repair put hold
 # buffers of up to 155 ps on the tracker's setup paths (ws_mask at -98.9 ps in the r19 tree trial)
 export HOLD_SLACK_MARGIN = -1000
@@ -120,6 +125,13 @@ export TNS_END_PERCENT = 5
 # wires, and hold repair once more after the repair's cells are routed
 export TOP_GLOBAL_ROUTE = $(FLOW_SCRIPTS)/top_global_route.tcl
 export TOP_RESISTANCE_AWARE = 1
+# the estimate's M6 and M7 values scaled to r27's routed extraction (flow/scripts/top_layer_rc.tcl):
+# layer, resistance factor, capacitance factor
+export TOP_GRT_LAYER_RC = M6 1.22 1.23 M7 1.19 1.20
+# a partition output whose nearest load is farther than this (um) gets a buffer at its pin (r27: 22
+# scan_out pins 33 to 206 um from the placement's buffers)
+export TOP_GRT_PIN_BUFFER_REACH = 20
+export TOP_GRT_PIN_BUFFER_CELL = BUFx12f_ASAP7_75t_L
 # r20's routed extraction left 25 data pins over the 320 ps limit (wb_n_comp[1] 427 ps, the
 # l1_req_ready wire 356 ps) after this stage's repair with a 10 % margin on its own wires
 export TOP_GRT_SLEW_MARGIN = 25
@@ -133,8 +145,10 @@ export TOP_GRT_SETUP_ITERATIONS = 400
 # put a 170 ps HB4xp67 on the trunk of u_coal.ds_slot[0] into all eight partitions, for the hold of the
 # nearest ones. The margin is the stage's hold margin and 15 ps more, since the partition's fast view
 # passes hold at its inputs by about 14 ps more than flat timing of both levels finds (r26:
-# u_part7/bc_data[249] +0.9 ps in the top's sign-off, -13.2 ps flat with the wires joined at the pins)
-export TOP_GRT_PIN_HOLD_MARGIN = 30
+# u_part7/bc_data[249] +0.9 ps in the top's sign-off, -13.2 ps flat with the wires joined at the pins).
+# At 30 ps, r27's flat timing still missed hold by 3.8 ps at the fast corner on 8 pins that had more than
+# 30 ps here and got no cell (u_trk.bc_data[150] into u_part3): the routed wires took the rest.
+export TOP_GRT_PIN_HOLD_MARGIN = 45
 export TOP_GRT_PIN_HOLD_CELL = HB1xp67_ASAP7_75t_R
 export TOP_GRT_PIN_HOLD_DELAYS = 13 34 20
 export TOP_GRT_HOLD_ITERATIONS = 700
@@ -176,7 +190,11 @@ export ECO_DRV_ONLY_VIOLATORS = 1
 export ECO_FAST_VT_SETUP_MARGIN = 10
 # no cell on a path into a partition input under this hold slack (ps) goes faster, for the fast view's
 # optimism at the partition inputs (routing section, TOP_GRT_PIN_HOLD_MARGIN)
-export ECO_FAST_VT_PIN_HOLD = 30
+export ECO_FAST_VT_PIN_HOLD = 45
+# a clock gate whose enable misses setup goes one threshold faster (a smaller setup time and an earlier
+# gated clock), kept only where every register below it keeps the setup and hold margins (r27: l1_req_ready
+# into u_coal.u_icg_head at -3.1 ps, every data cell of the path SLVT already)
+export ECO_VT_GATES = 1
 export TOP_LATE_VT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export TOP_LATE_VT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ifneq ($(TOP_LATE_VT),)
