@@ -306,10 +306,12 @@ pins) found the hold side the other way at the fast corner: the top's
 sign-off passes ``u_part7/bc_data[249]`` at +0.9 ps and flat timing misses
 its input register by 13.2 ps, so the views are optimistic for hold by about
 14 ps there (cause not taken apart). The top's global route stage therefore
-holds every partition input pin to 30 ps of hold on the views, the stage's
-15 ps margin and 15 ps for that difference, on delay cells at the pin, and
-the eco's threshold swaps leave paths into partition inputs under 30 ps of
-hold alone. Run r23 timed the inputs at a 100 ps input transition
+holds every partition input pin to 45 ps of hold on the views, the stage's
+15 ps margin, 15 ps for that difference and 15 ps for the move from the
+global route's wires to the routed ones (r27 still missed by 3.8 ps at 30 ps),
+on delay cells at the pin, and the eco's threshold swaps leave paths into
+partition inputs under 45 ps of hold alone. With 45 ps, r28's flat timing
+passes hold at the fast corner (+7.3 ps). Run r23 timed the inputs at a 100 ps input transition
 instead, which the sign-off's port rule rejects. A BUFx8 reaches a pin 120 um
 of M4 away with about 110 ps of slew at the slow corner (150 um of M6 with
 98 ps), in a stage of about 67 ps, so a repeater every partition pitch
