@@ -10,13 +10,11 @@ macros. The block runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at
 specification, and its latency and throughput in that document's sections
 Latency and Throughput.
 
-Figures in this manual come from the final run r22 (RTL of ``2d5a773``, flow
-of ``9b27833``), taken from its final database, its whole sign-off run and the
-flat clock report on its final netlists and extracted parasitics. The
-partition's layout is that of r15, signed off again in r19. The partition's
-port budgets and input slew limit are those of the present constraints,
-which were written for the broadcast stage after r22, and r22 was not built
-to them.
+Figures in this manual come from run r28 (RTL of ``2d5a773``, top flow of
+``f12dcb4``), taken from its final database, its whole sign-off run, its
+hand-off and the flat clock report on its final netlists and extracted
+parasitics. The partition's layout is that of r24, signed off at commit
+``065e745``, and both levels were built to the present constraints.
 
 Outline
 -------
@@ -200,7 +198,7 @@ The mean is the one that the block's constraints use, with each register's
 arrival taken midway between its early and late arrival. The requirements give
 the 600 ps without naming a corner, so the offset is listed at each.
 
-.. list-table:: Clock pin offset (top's sign-off, r22)
+.. list-table:: Clock pin offset (top's sign-off, r28)
    :header-rows: 1
 
    * - corner
@@ -208,30 +206,30 @@ the 600 ps without naming a corner, so the offset is listed at each.
      - pin offset
      - port registers off the mean, at most
    * - slow
-     - 500.5 ps
-     - 99.5 ps
-     - 22.6 ps
+     - 479.8 ps
+     - 120.2 ps
+     - 22.4 ps
    * - typical
-     - 372.7 ps
-     - 227.3 ps
-     - 15.6 ps
+     - 357.3 ps
+     - 242.7 ps
+     - 20.1 ps
    * - fast
-     - 301.9 ps
-     - 298.1 ps
-     - 14.8 ps
+     - 289.7 ps
+     - 310.3 ps
+     - 22.5 ps
 
 The port registers must lie within 47.2 ps of the mean (5 % of the period).
 The APB ports count from the mean ``pclk`` arrival at the APB registers, which
-is 132.2 ps slow, 96.4 ps typical and 76.2 ps fast. The interface specification
+is 133.2 ps slow, 97.0 ps typical and 76.7 ps fast. The interface specification
 gives no pin offset for ``pclk``.
 
 The flat clock report times both levels from the ``clk`` pin on extracted
 wires and gives late arrivals with the constraints' derates. Its means are
-therefore above the sign-off's (536.3 ps against 500.5 ps for the top's
+therefore above the sign-off's (514.2 ps against 479.8 ps for the top's
 registers at the slow corner). The requirements allow 600 ps of insertion and
 100 ps of skew across the hierarchy.
 
-.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r22)
+.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r28)
    :header-rows: 1
 
    * - corner
@@ -240,19 +238,19 @@ registers at the slow corner). The requirements allow 600 ps of insertion and
      - park-buffer clock pins, min / max
      - skew
    * - slow
-     - 502.1 / 536.3 / 577.0 ps
-     - 482.2 / 555.6 ps
-     - 527.9 / 564.0 ps
-     - 94.8 ps
+     - 485.3 / 514.2 / 550.5 ps
+     - 486.5 / 553.3 ps
+     - 537.6 / 564.9 ps
+     - 79.6 ps
    * - fast
-     - 301.4 / 322.7 / 347.2 ps
-     - 301.6 / 369.4 ps
-     - 336.9 / 372.3 ps
-     - 70.9 ps
+     - 290.7 / 309.8 / 338.0 ps
+     - 306.3 / 369.3 ps
+     - 344.5 / 369.1 ps
+     - 78.6 ps
 
-The clock reaches the partition copies later from west to east. At the slow
-corner the mean at the partition flops is 511.4 ps in ``u_part0`` and 523.3 ps in
-``u_part3``.
+The outer copies (``u_part0``, ``u_part2``, ``u_part4`` and ``u_part6``)
+clock about 9 ps after the inner ones at the slow corner: the mean at their
+flops is 528.2 to 529.3 ps, against 518.7 to 519.9 ps.
 
 Port budgets
 ------------
@@ -386,7 +384,7 @@ stands every 40 um in both directions over a strap of its net and feeds it at
 three points, and the ``VSS`` array is offset half a pitch both ways from the
 ``VDD`` array (294 ``VDD`` and 252 ``VSS`` feed points). A chip grid that feeds
 the straps more sparsely than this has not been checked. In the top's
-analysis each partition copy draws the 69.54 mW of the partition's own power
+analysis each partition copy draws the 69.45 mW of the partition's own power
 run (workload at the typical corner), 62.67 mW of it in its eight park
 buffers.
 
@@ -399,18 +397,19 @@ buffers.
      - share
      - run
    * - top
-     - 1.26 % (8.8 mV, in ``u_part2``)
+     - 1.26 % (8.79 mV, in ``u_part2``)
      - 1.39 % (9.71 mV, in ``u_part3``)
      - 2 %
-     - r22
+     - r28
    * - partition
-     - 0.66 % (4.61 mV)
-     - 0.44 % (3.05 mV)
+     - 0.45 % (3.17 mV)
+     - 0.45 % (3.18 mV)
      - 1 %
-     - r15 layout, sign-off of r19
+     - r24
 
-The block draws 572.8 mW on the workload at the typical corner (r22), of which
-0.04 mW is leakage.
+The block draws 575.2 mW on the workload at the typical corner (r28), of which
+555.6 mW is the eight partition copies and 0.11 mW the leakage of the top's
+own cells.
 
 Resets
 ------
@@ -469,7 +468,7 @@ two ends of chain *i*. Partition ``u_partP`` carries chains 4\ *P* to
 4\ *P* + 3 as its own chains 0 to 3. A chain marked inverted delivers the
 complement of the bits shifted into it.
 
-.. list-table:: Scan chains (scan flush of r22)
+.. list-table:: Scan chains (scan flush of r28)
    :header-rows: 1
 
    * - chains
@@ -487,16 +486,16 @@ complement of the bits shifted into it.
      - 1,604
      - ``clk``
      - no
-   * - 32, 33
+   * - 32
      - top
-     - 2,223
-     - ``clk``
-     - yes
-   * - 34
-     - top
-     - 2,224
+     - 2,334
      - ``clk``
      - no
+   * - 33, 34
+     - top
+     - 2,335
+     - ``clk``
+     - yes
    * - 35
      - APB registers
      - 58
@@ -506,14 +505,14 @@ complement of the bits shifted into it.
 ``scan_en`` high shifts every chain, and it must be held low in functional
 operation. Every clock gate has its test enable on ``scan_en``, so all gates
 are open while the chains shift. The shift mode is timed with both clocks at
-10 ns and the scan budgets above, and its sign-off slack in r22 is +216.9 ps
-for setup and +1.7 ps for hold. In r22 a pattern was shifted through all 36
-chains of the final netlist with 102,708 bits compared and no mismatch.
+10 ns and the scan budgets above, and its sign-off slack in r28 is +170.1 ps
+for setup and +7.3 ps for hold. In r28 a pattern was shifted through all 36
+chains of the final netlist with 110,366 bits compared and no mismatch.
 
 Hand-off views
 --------------
 
-``make handoff RUN=r22`` writes the hand-off views of both levels' final
+``make handoff RUN=r28`` writes the hand-off views of both levels' final
 databases to ``build/handoff``. ``RUN`` names the run and is written into the
 first line of every SDC, and the target fails without it.
 ``HANDOFF_CONSTRAINTS`` names the constraints folder that the SDCs and the
@@ -579,21 +578,21 @@ models are written without the clock driver and with zero source latency, so
 their arcs start at the ``clk`` and ``pclk`` pins. Their own slack therefore
 differs from the sign-off's.
 
-.. list-table:: Worst slack of ``tbl_top``, functional mode (r22)
+.. list-table:: Worst slack of ``tbl_top``, functional mode (r28)
    :header-rows: 1
 
    * - corner
      - model setup / hold
      - sign-off setup / hold
    * - slow
-     - 6.09 / 23.08 ps
-     - 1.42 / 20.77 ps
+     - 8.85 / 23.56 ps
+     - 8.85 / 23.56 ps
    * - typical
-     - 107.87 / 13.01 ps
-     - 105.30 / 11.61 ps
+     - 137.88 / 15.51 ps
+     - 135.35 / 15.51 ps
    * - fast
-     - 158.81 / 1.72 ps
-     - 157.20 / 1.72 ps
+     - 188.45 / 7.34 ps
+     - 186.85 / 7.34 ps
 
 The models see the partitions only through the partition's views, as the
 block's sign-off does.
@@ -622,12 +621,12 @@ Liberty view from the platform.
    read_sdc tbl_top.func.sdc
 
 With ``tbl_corner`` set, each SDC gave the sign-off's worst setup and hold
-slack to 0.00 ps at every corner on r22. Without it, as in a session of
+slack to 0.00 ps at every corner on r28. Without it, as in a session of
 several corners, each clock takes the one register that stays nearest the
-mean over all three corners. In r22 that register was within 0.02 to
-2.12 ps of the mean (the widest is ``clk`` in the top's shift mode), and the
-worst slacks moved by -1.21 to +2.62 ps. The top's functional setup at the
-slow corner came out 0.25 ps instead of 1.42 ps. Timing that stands in for
+mean over all three corners. In r28 the worst slacks then moved by -3.81 to
++1.63 ps (the widest is the partition's functional hold at the slow corner),
+and the top's functional setup at the slow corner came out 8.40 ps instead
+of 8.85 ps. Timing that stands in for
 the sign-off must set ``tbl_corner``. A comment above each reference pin
 gives the clock's mean arrival at every corner.
 
@@ -643,11 +642,6 @@ written with. The file is generated and stays with the hand-off folder, and
 a chip document can pull it in with ``.. include:: budgets.rst`` from a copy
 of that folder.
 
-The hand-off of r22 was written with the constraints of r22, which predate
-the budgets of section Partition port budgets. Its partition table holds
-600 / 25 ps for ``bc_*`` and 350 / 25 ps for the other spine inputs, and its
-partition views carry no input slew limit.
-
 Checks
 ^^^^^^
 
@@ -661,7 +655,7 @@ target.
 
    * - check
      - what must hold
-     - r22
+     - r28
    * - ``tbl_top_*.lib``
      - as many signal pins as the netlist has ports, at every corner
      - 1,700 of 1,700
@@ -682,7 +676,7 @@ target.
 ``make handoff-bad-case`` checks the folder check itself. The real hand-off
 must pass first. The target then links a copy, removes ``tbl_top.lef``,
 empties ``tbl_top_fast.lib``, and must fail with exactly those two faults. On
-r22 it failed as required::
+r28 it failed as required::
 
    tbl_top.lef is missing
    tbl_top_fast.lib is empty
@@ -702,29 +696,22 @@ the high side.
 What was not checked
 --------------------
 
-- The block is not signed off. Its sign-off run gives SIGNOFF OPEN with
-  every check passing except drc, which finds 821 markers of M4.W.3 on the
-  park buffers' supply pads. Those markers appear because the top's check
-  draws the park buffers empty, and an own check places every one of them on
-  such a pad. The partition alone is signed off (SIGNOFF PASS).
-- Flat timing across both levels fails setup at the slow corner by 58.9 ps
-  on 131 endpoints in r22, all inside the partitions behind their input
-  pins. The partition's timing view of r22 has scalar constraints written for
-  a ``BUFx4_ASAP7_75t_R`` at each input, while the top delivers up to
-  252.7 ps of slew there. The block's own sign-off, and any timing on its
-  Liberty views, read the partitions through that view and do not see the
-  miss. Outside the partition the broadcast group uses 733.6 ps against the
-  600 ps budget of r22 and the writeback outputs 545.7 ps against 500 ps.
-  The present views carry a 100 ps slew limit on the partition's inputs.
-  The flat timing figures of r22 to r26 were taken with the partition's side
-  of every net across a partition edge left out (a fault of the flat timing
-  script, mended in commit ``1c0fa01``); on a later layout (r27, not yet
-  the hand-off's) flat timing with both sides misses hold at the fast corner
-  by 3.8 ps at 8 partition input registers and setup at ``scan_out[30]`` by
-  67.5 ps, and the partition's fast view passes hold at its inputs by about
-  14 ps more than flat timing finds (runs/r27).
-- The top's margins are thin, with setup +1.4 ps at the slow corner on an
-  input port path (``cmd_data[105]``) and hold +1.7 ps at the fast corner.
+- The block is not signed off. Its whole sign-off run on r28 passes every
+  check but three. Slack failed only on an open item that r28 had already
+  closed, and every slack item passes (setup +8.9 ps, hold +7.3 ps).
+  Electrical finds one partition input over its 100 ps slew limit
+  (``u_part0/bc_data[61]`` at 101.4 ps). Drc finds 731 markers of M4.W.3 on
+  the park buffers' supply pads. Those markers appear because the top's
+  check draws the park buffers empty, and an own check places every one of
+  them on such a pad. The partition alone is signed off (SIGNOFF PASS).
+- Flat timing across both levels passes setup and hold in both modes at
+  both corners on r28 (func slow +11.7 ps setup, func fast +7.3 ps hold). The
+  broadcast group uses 477.9 ps outside the partition against its 450 ps
+  budget, on the path from the tracker to ``u_part0``. The partition's fast
+  view passes hold at its inputs by about 14 ps more than flat timing finds,
+  so the top holds every partition input pin to 45 ps of hold on the views.
+  Timing of the block through the partition's views alone does not see
+  either of these.
 - The clock report reading the top from its database alone was not run.
 - The kit has no antenna rules, so antennas were not checked.
 - IR drop is static only. Power comes from a simulation without cell delays,
