@@ -356,9 +356,26 @@ Per instance, from the flat clock report (flops; park buffers apart):
 Within each copy the flops span 56.1 to 56.2 ps at the slow corner and the
 park buffers 16.7 ps.
 
+Hand-off
+--------
+
+``make handoff RUN=r28`` (the flow's stages held as they were, ``make -o
+build/stamps/tbl_top/final.done``) passed its check on 19 views. The
+block's own Liberty models time it at setup 8.85 ps and hold 23.56 ps slow,
+137.88 and 15.51 ps typical, 188.45 and 7.34 ps fast; the stand-alone
+constraints repeat the sign-off's slacks to 0.00 ps in both modes at every
+corner with ``tbl_corner`` set, and move them by -3.81 to +1.63 ps without
+it. ``make handoff-bad-case`` failed as required (``tbl_top.lef is
+missing``, ``tbl_top_fast.lib is empty``). The integration manual now gives
+r28's figures.
+
 Not done
 --------
 
+- The one slew pin has no threshold swap left: its driver ``place13210``
+  and the buffer before it (``place13211``, 49.2 ps at the driver's input)
+  are both BUFx10 at SLVT, checked by an own probe with the sign-off's
+  parasitics.
 - The one slew pin needs its driver resized (BUFx10 to a wider cell), which
   moves neighbours and needs their nets routed again; the top's eco makes
   threshold swaps only, since its detailed route takes up every guided net.

@@ -124,7 +124,9 @@ Open (each with its row in `signoff/pending`):
 - The top's DRC markers of M4.W.3 lie on the park buffers' supply pads, which
   the top's sign-off draws without the macro's pins (a `tool:` row); `make
   pad-markers` stands in and places all 731 of r28's markers on such pads.
-- Release 1.0 is not made: it waits for closure.
+- The hand-off ran on r28 (`make handoff RUN=r28`, check passed on 19
+  views, bad case failed as required), and the integration manual gives
+  r28's figures. Release 1.0 is not made: it waits for closure.
 
 ## Use
 
