@@ -18,7 +18,9 @@ have no layout and show as empty slots.
 
 ## Status
 
-The design is **not signed off**. Since r22 the RTL has a broadcast stage in
+The design is **not signed off**. The figures below come from the
+partition's run r24 and the top's run r28, whose records are in `runs/`.
+Since r22 the RTL has a broadcast stage in
 the tracker, an RTL change after freeze (`2d5a773`) whose reason is r22's
 flat timing report (runs/r23): the tag lookup and the spine to the
 partitions each get a cycle, and a return reaches the writeback pins one
@@ -38,7 +40,7 @@ R10), and the bench, the protocol model and the specification follow it.
   input pin, late registers of the tree moved to nearby leaves). Its whole
   sign-off run gives **SIGNOFF FAIL tbl_top** only because r27's slack row
   in `signoff/pending` had gone stale: every slack item passes (setup
-  +8.9 ps, hold +7.3 ps). electrical is open on one pin
+  +8.9 ps, hold +7.3 ps). Electrical is open on one pin
   (`u_part0/bc_data[61]`, 101.4 ps against the partition view's 100 ps; r27
   had 26), and drc is open under its `tool:` row (731 M4.W.3 markers, all
   on the park buffers' supply pads, `make pad-markers` PASS). With the slack
