@@ -102,10 +102,10 @@ both corners, the flat clock report within 600 ps and 100 ps of skew, the
 hand-off scripts for the whole block (abstract, Liberty models, stand-alone
 constraints with the reference register written in, budget table, checksums
 and their check), the integration manual, and a picture of the real layout.
-The test command took 15.1 minutes on a clean clone of commit `f12dcb4`
-(beside the top's detailed route) and passed; the commits after it change
-the records, README, the plan, the integration manual and `signoff/pending`
-only.
+The test command passed on clean clones of commit `f12dcb4` (15.1 minutes,
+beside the top's detailed route) and of `5729426` (15.8 minutes); the
+commits after `f12dcb4` change the records, README, the plan, the
+integration manual and `signoff/pending` only.
 
 Open (each with its row in `signoff/pending`):
 
