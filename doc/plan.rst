@@ -264,6 +264,20 @@ Channels between partitions are 10 um, under the 12 um limit, and hold no
 cells. The top's cells sit in the spine at about 20 % utilization, so that
 the buses along it route.
 
+The spine's units are fenced west to east in data-flow order, each to a share
+of the spine by its cell area, with strips along both partition edges left
+free for repair and clock buffers. The registers of the shared broadcast
+(``bc_data``, ``bc_entry``, ``bc_slot`` and ``bc_valid``, 266 in all) drive
+the eight partitions' pins from x 48 to 469 um, so the wire length that the
+placer minimizes is the same wherever they sit between them. Up to run r28
+they sat beside the return port registers at the east end, 415 um from the
+farthest pin (``u_part0``), and that path used 477.9 ps of the broadcast
+budget of 450 ps. After global placement they are moved to the west end of
+the tracker's fence, near the middle of the spine and about 220 um from the
+farthest pin, and their nets are buffered from there. Their inputs come
+straight from the return port registers and had over 500 ps of setup slack
+at the slow corner in r28, so the longer wire on that side costs nothing.
+
 Partition port budgets
 ----------------------
 
