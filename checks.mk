@@ -45,13 +45,23 @@ early-top:
 model:
 	bash model/run.sh
 
-# every level from a clean checkout to GDS, then the sign-off command and the own scripts
-# the flat clock report reads the netlists and parasitics that the sign-off runs leave
-signoff: tbl_top-final
-	$(SIGNOFF) run signoff/tbl_part.toml --out build/signoff/tbl_part
-	$(SIGNOFF) run signoff/tbl_top.toml --out build/signoff/tbl_top
-	$(MAKE) own-checks
-	$(MAKE) flat-timing
+# every level from a clean checkout to GDS, then the sign-off command and the own scripts on both levels,
+# flat timing and the hand-off (RUN names the run in the hand-off constraints, SIGNOFF_ARGS=--record
+# keeps the verdicts in runs/signoff.csv). With make -k -j4 the partition's checks run while the top is
+# built, and the top's four at once. The flat clock report of the own checks reads the netlists and
+# parasitics that the level's sign-off run leaves.
+SIGNOFF_ARGS ?=
+
+signoff: signoff-part signoff-top flat-timing handoff
+
+.PHONY: signoff-part signoff-top
+signoff-part: tbl_part-final
+	$(SIGNOFF) run signoff/tbl_part.toml $(SIGNOFF_ARGS) --out build/signoff/tbl_part
+	$(MAKE) own-checks-part
+
+signoff-top: tbl_top-final
+	$(SIGNOFF) run signoff/tbl_top.toml $(SIGNOFF_ARGS) --out build/signoff/tbl_top
+	$(MAKE) own-checks-top
 
 # flat timing
 # both levels' final netlists with the extracted parasitics of the top and of every partition copy, one
