@@ -283,6 +283,72 @@ dict for {column gates} $by_column {
 utl::info FLW 981 [format "%d clock gates off the tree builder's %d buffers above them, onto %d groups under %d column feeds" \
   [llength $gate_pins] $removed_feed $gate_groups [dict size $by_column]]
 
+# gated trees in the fences
+# The tree builder places the buffers below a clock gate at the centre of their loads, and legalization
+# then pushes them out of the unit's fence into the free strips along the partition edges. In r29 the
+# roots of the tracker's 64 entry gates and 33 buffers below them came to lie in 18 x 2 um of the south
+# strip, 14 um under the gates, and the first global route could not clear that spot (5,679 overflow
+# after 45 iterations, r28 just cleared it). Each buffer below a gate that sits in a fence joins the
+# fence and goes to the centre of its loads, the lowest first.
+proc tree_below {net} {
+  set buffers {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL"} {
+      lappend buffers {*}[tree_below $output]
+    }
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+set moved_gated 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [set group [$inst getGroup]] eq "NULL"} {
+    continue
+  }
+  set box [lindex [[$group getRegion] getBoundaries] 0]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach buffer [tree_below $output] {
+    set net [[$buffer findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set sum_x 0
+    set sum_y 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getInst] ne $buffer} {
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      continue
+    }
+    set x [expr {min(max($sum_x / $loads, [$box xMin]), [$box xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max($sum_y / $loads, [$box yMin]), [$box yMax] - [[$buffer getMaster] getHeight])}]
+    if {[$buffer getGroup] ne $group} {
+      if {[$buffer getGroup] ne "NULL"} {
+        [$buffer getGroup] removeInst $buffer
+      }
+      $group addInst $buffer
+    }
+    $buffer setLocation $x $y
+    incr moved_gated
+  }
+}
+utl::info FLW 988 "$moved_gated buffers below clock gates placed in their gates' fences"
+
 set_propagated_clock [all_clocks]
 
 # slow-corner arrival at every top register clock pin, by the net that drives it

@@ -96,8 +96,12 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/top_cts_post.tcl
 # the partition's mean insertion and the top's lead on it are set in the design section, since the
 # budget views use them from placement on
 # smaller buffers and clusters for the top's registers, whose tree the post-tree script re-roots and balances
+# No net gets the builder's double-spaced rule: the tracker's 64 entry gates lie in 18 x 5 um, and the
+# double-spaced nets into and out of their trees' roots left 2,812 of overflow there after 15 congestion
+# iterations of the first global route, with the roots in the fence, and 5,679 after 45 with them in the
+# strip below (r29); the router took the rule off such nets one at a time.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_max_diameter 25 -delay_buffer_derate 0.5
+  -sink_clustering_max_diameter 25 -delay_buffer_derate 0.5 -apply_ndr none
 # wide leaves split in the post-tree script, by their registers' span and their slew on placement wires
 export TOP_LEAF_SPAN = 40
 export TOP_LEAF_SLEW = 55
