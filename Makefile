@@ -2,8 +2,11 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
 NUM_CORES ?= 6
 # detailed routing is most of a level's run time and the stage that gains most from threads; its
-# thread count is pinned apart, since a stage's result and its stamp follow the count it ran with
+# thread count is pinned apart, since a stage's result and its stamp follow the count it ran with. The
+# top's route (2 h at 10 threads in r28) runs alone on the machine and gets more threads; the
+# partition's can run beside the top's synthesis.
 ROUTE_CORES ?= 10
+TOP_ROUTE_CORES ?= 14
 
 # the platform bars every *xp* cell; the hold delay cells (HB*xp67) are freed here, because without them
 # hold repair on the shift paths ran out of buffers
@@ -62,6 +65,7 @@ previous_final = eco
 
 cores_route = $(ROUTE_CORES)
 cores_eco = $(ROUTE_CORES)
+tbl_top_cores_route = $(TOP_ROUTE_CORES)
 
 .PHONY: all ci clean-stamps check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) views,$(l)-$(s)))
 
@@ -76,12 +80,12 @@ define stage_rules
 build/stamps/$(1)/$(2).inputs: FORCE $(if $(previous_$(2)),build/stamps/$(1)/$(previous_$(2)).done) $(3:=.done)
 	@mkdir -p $$(@D)
 	@$(PYTHON) scripts/stage_hash.py $(1) $(2) "$(if $(previous_$(2)),build/stamps/$(1)/$(previous_$(2)).output)" \
-	  $(or $(cores_$(2)),$(NUM_CORES)) "$(DONT_USE)" $(foreach f,$(3),"$$$$(cat $(f).output)") > $$@.$$$$$$$$ && \
+	  $(or $($(1)_cores_$(2)),$(cores_$(2)),$(NUM_CORES)) "$(DONT_USE)" $(foreach f,$(3),"$$$$(cat $(f).output)") > $$@.$$$$$$$$ && \
 	  { cmp -s $$@.$$$$$$$$ $$@ && rm $$@.$$$$$$$$ || mv $$@.$$$$$$$$ $$@; }
 
 build/stamps/$(1)/$(2).done: build/stamps/$(1)/$(2).inputs
 	$(if $($(2)_before),$($(2)_before))
-	$(call orfs,$(1),$(cores_$(2))) $(or $($(1)_$(2)_steps),$($(2)_steps))
+	$(call orfs,$(1),$(or $($(1)_cores_$(2)),$(cores_$(2)))) $(or $($(1)_$(2)_steps),$($(2)_steps))
 	@cd $(call results,$(1)) && sha256sum $($(2)_output) > $(CURDIR)/build/stamps/$(1)/$(2).output.new
 	@cmp -s $$(@D)/$(2).output.new $$(@D)/$(2).output && rm $$(@D)/$(2).output.new || mv $$(@D)/$(2).output.new $$(@D)/$(2).output
 	@touch $$@
