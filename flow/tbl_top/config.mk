@@ -163,6 +163,8 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 # the incremental routes after repair may end with overflow in at most this many gcells, which the
 # detailed route takes (flow/scripts/top_global_route.tcl); more stops the stage
 export TOP_GRT_OVERFLOW_GCELLS = 10
+# nets that the stage's repair leaves alone, for a fault of the router (flow/scripts/top_global_route.tcl)
+export TOP_GRT_HELD_NETS = _03362_
 export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # eco
