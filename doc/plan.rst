@@ -385,7 +385,11 @@ The top's own registers hang on a second H-tree beside the partitions' one,
 with the clock gates on buffers of their own next to them, and are
 delay-matched to 12 ps ahead of a partition's mean (511 to 572 ps in r16),
 which keeps the latest gated registers inside the limit. That leaves about
-75 ps of skew across the hierarchy, most of it inside a partition.
+75 ps of skew across the hierarchy, most of it inside a partition. The
+buffers below each clock gate stay in the gate's fence, at the centre of
+their loads, and no clock net is routed with a wider spacing rule: the
+tracker's 64 entry gates lie within 18 x 5 um, and their trees' roots and
+their spaced nets could not be routed there (run r29).
 
 The partition's own clock report measures its insertion from a clock port
 with a BUFx4 driver. Behind the top's tree, whose BUFx16f reaches the pins

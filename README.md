@@ -56,6 +56,18 @@ R10), and the bench, the protocol model and the specification follow it.
   485.3 to 553.3 ps of the `clk` pin at the slow corner, skew 79.6 ps slow
   and 78.6 ps fast.
 
+- **Flow after r28** (run r29, not yet routed): the shared broadcast
+  registers now sit at the middle of the spine instead of the east end (the
+  path to `u_part0` arrives 66.5 ps sooner at placement), the buffers below
+  each clock gate stay in the gate's fence and no clock net gets a wider
+  spacing rule (the tracker's entry gates had left a spot that the first
+  global route could not clear), the global route stage holds one net back
+  from its repair for a fault of the installed router (GRT-0183), and the
+  top's detailed route runs at 14 threads. In a trial of the global route
+  stage on r29's clock tree, setup repair ended at -85.3 ps on the budget
+  views (r28 -222.3 ps). r29 was not routed or signed off, so every sign-off
+  and flat figure below is still r28's.
+
 Every open failure has a row in `signoff/pending`.
 
 | target (requirements) | limit | measured | run (commit) |
@@ -119,7 +131,10 @@ Open (each with its row in `signoff/pending`):
   violations (runs/r28).
 - Flat timing fails on the broadcast budget: 477.9 ps outside the partition
   against 450 ps, on the path from the tracker to the farthest partition
-  over ten buffers (r27 475.7 ps).
+  over ten buffers (r27 475.7 ps). The registers sat at the east end of the
+  spine, 415 um from that partition; r29's placement moves them to its
+  middle, which is not yet measured on a routed layout. The slew pin above
+  lies on the same way.
 - The partition's fast view passes hold at its inputs by about 14 ps more
   than flat timing finds (runs/r27). The top holds every partition input pin
   to 45 ps of hold on the views for it, and flat hold passes (+7.3 ps).
@@ -128,7 +143,13 @@ Open (each with its row in `signoff/pending`):
   pad-markers` stands in and places all 731 of r28's markers on such pads.
 - The hand-off ran on r28 (`make handoff RUN=r28`, check passed on 19
   views, bad case failed as required), and the integration manual gives
-  r28's figures. Release 1.0 is not made: it waits for closure.
+  r28's figures. Release 1.0 is not made: it waits for closure, and its run
+  (`make -k -j4 signoff` from a clean checkout) is also the first routed run
+  of r29's flow.
+- Global route: the installed router stopped r29's repair with GRT-0183 on
+  one net, which the stage's repair now leaves alone (`TOP_GRT_HELD_NETS`).
+  That net's slew and timing are then as the first route left them; they
+  were not checked on a routed layout.
 
 ## Use
 
@@ -141,7 +162,7 @@ Open (each with its row in `signoff/pending`):
 | `make handoff RUN=rNN` | the partition's LEF, GDS and Liberty views; the whole block's abstract LEF, Liberty models at three corners and GDS; both levels' netlists, SPEF and stand-alone SDCs with the reference register written in; the budget table and SHA256SUMS, checked at the end under `build/handoff` (`make handoff-bad-case` must fail) |
 | `make gds-picture GDS=... OUT=...` | a picture of an assembled GDS |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make signoff` | every level to GDS, then `signoff run` on both levels and the own checks |
+| `make -k -j4 signoff RUN=rNN SIGNOFF_ARGS=--record` | every level to GDS, then `signoff run` on both levels, the own checks, flat timing and the hand-off; the partition's checks run while the top is built |
 
 `build/` holds every result and can be a link to a cache folder. Stages are
 redone when the content of their inputs changes.
