@@ -167,17 +167,18 @@ clock tree database in a folder of its own:
      - stopped again, on ``GRT-0172`` (invalid index)
    * - ``-critical_nets_percentage 0`` on the first route
      - the same stop on the same net
-   * - no congestion iterations in the repair's incremental routes
+   * - ``-congestion_iterations 0`` on ``-start_incremental``
      - the same stop on the same net
    * - the first route without the resistance-aware layer assignment
      - passes; first route -181.4 ps, TNS -114.9 ns; after repair
        -170.9 ps, TNS -131.9 ns, 4 slew violators at the end
-   * - the net held out of the repair (``set_dont_touch``), no congestion
-       iterations in the repair's incremental routes
-     - passes; see below
+   * - the net held out of the repair (``set_dont_touch``), with and
+       without ``-congestion_iterations 0`` on ``-start_incremental``
+     - both pass, with the same figures at every step (the option does not
+       reach the repair's own reroutes); see below
 
 The stage now holds that net out of its repair (``TOP_GRT_HELD_NETS``).
-The last trial, which is the committed stage:
+The trial without the option is the committed stage:
 
 .. list-table::
    :header-rows: 1
@@ -199,9 +200,7 @@ The last trial, which is the committed stage:
      - 0 slew violators
 
 The incremental route after the repairs lost 72.3 ps against the setup
-repair's own estimate, where r28's gained 76.0 ps; r28's repair had
-congestion iterations in its incremental routes, and without them its
-estimates do not see the detours that the route then takes.
+repair's own estimate, where r28's gained 76.0 ps. The cause was not read.
 
 Not done
 --------

@@ -15,10 +15,8 @@ set_dont_use $::env(DONT_USE_CELLS)
 # -allow_congestion too: without it the resizer's own incremental routes during repair stopped r26 with
 # GRT-0232 on one track in two gcells at a partition pin, on the partition's edge where its blockage
 # leaves a gcell no horizontal track (the detailed router reaches such a pin on its own track, as in
-# r17). The resizer's own incremental routes take no congestion iterations: they give the nets that it
-# changes their wires for its estimates, and the rip-up and reroute runs once, in the route that ends
-# each repair. An incremental route that still ends with overflow goes on when it is that small and stops
-# on anything more; the overflowed gcells come from the router's congestion report.
+# r17). An incremental route that still ends with overflow goes on when it is that small and stops on
+# anything more; the overflowed gcells come from the router's congestion report.
 proc end_incremental_route {args} {
   set start [clock seconds]
   set failed [catch {log_cmd global_route -end_incremental {*}$args} message]
@@ -169,12 +167,12 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 
 # repair
 # a margin on slew and capacitance, since the top's eco makes threshold swaps only
-global_route -start_incremental -allow_congestion -congestion_iterations 0
+global_route -start_incremental -allow_congestion
 # The router of this release stops an incremental reroute with GRT-0183 (heap underflow in its 3D maze
 # route) when a changed net cannot reach its other pins inside the region that it reroutes; later
 # releases keep the net's old route instead. In r29 the first repair stopped so on net _03362_ (seven pins
 # in the tracker) after 186 buffers, also with -critical_nets_percentage 0 and with no congestion
-# iterations in the incremental routes. Taking the repair again after restarting the incremental routes
+# iterations in -start_incremental. Taking the repair again after restarting the incremental routes
 # stopped on GRT-0172, and the route without the resistance-aware layers, which passes, ended the stage
 # at -170.9 ps. The repair leaves the nets of TOP_GRT_HELD_NETS alone.
 foreach name $::env(TOP_GRT_HELD_NETS) {
@@ -214,7 +212,7 @@ puts "slew violators [sta::max_slew_violation_count], capacitance violators [sta
 # hold
 # Hold moves by tens of picoseconds when the repair's cells get their wires (-24.3 ps after a repair to
 # +2.7 ps in r20's trial), so it is repaired once more on the wires that the detailed route will follow.
-global_route -start_incremental -allow_congestion -congestion_iterations 0
+global_route -start_incremental -allow_congestion
 log_cmd repair_timing -hold -hold_margin $::env(TOP_GRT_HOLD_MARGIN) -setup_margin 0 -max_iterations $::env(TOP_GRT_HOLD_ITERATIONS) \
   -verbose
 log_cmd repair_design -verbose -slew_margin $::env(TOP_GRT_SLEW_MARGIN) -cap_margin $::env(TOP_GRT_SLEW_MARGIN)
