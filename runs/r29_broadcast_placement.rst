@@ -1,7 +1,7 @@
 r29: the broadcast registers at the middle of the spine, the gated clock trees in their fences
 ==============================================================================================
 
-r29 is the top of the flow of commit ``ab939e0`` on r24's partition views,
+r29 is the top of the flow of commit ``5b15996`` on r24's partition views,
 run in the main build from its placement stage to its clock tree (synthesis
 and floorplan hash the same as r28's), and through its global route stage in
 trials of their own. The partition is r24's, unchanged. Its aims were r28's two open
@@ -58,7 +58,7 @@ Changes
      - ``800739d``
    * - global route: one net held out of the repair for a fault of the
        router (below)
-     - ``ab939e0``
+     - ``ab939e0``, ``5b15996``
    * - the top's detailed route at 14 threads (``TOP_ROUTE_CORES``)
      - ``479f888``
 

@@ -55,7 +55,6 @@ R10), and the bench, the protocol model and the specification follow it.
 - **Flat clock report** (r28): **PASS**, every flop of both levels within
   485.3 to 553.3 ps of the `clk` pin at the slow corner, skew 79.6 ps slow
   and 78.6 ps fast.
-
 - **Flow after r28** (run r29, not yet routed): the shared broadcast
   registers now sit at the middle of the spine instead of the east end (the
   path to `u_part0` arrives 66.5 ps sooner at placement), the buffers below
@@ -65,8 +64,9 @@ R10), and the bench, the protocol model and the specification follow it.
   from its repair for a fault of the installed router (GRT-0183), and the
   top's detailed route runs at 14 threads. In a trial of the global route
   stage on r29's clock tree, setup repair ended at -85.3 ps on the budget
-  views (r28 -222.3 ps). r29 was not routed or signed off, so every sign-off
-  and flat figure below is still r28's.
+  views (r28 -222.3 ps), and the stage at -157.6 ps with TNS -32.5 ns after
+  its incremental route (r28 -146.3 ps, -71.8 ns). r29 was not routed or
+  signed off, so every sign-off and flat figure below is still r28's.
 
 Every open failure has a row in `signoff/pending`.
 
@@ -114,10 +114,8 @@ both corners, the flat clock report within 600 ps and 100 ps of skew, the
 hand-off scripts for the whole block (abstract, Liberty models, stand-alone
 constraints with the reference register written in, budget table, checksums
 and their check), the integration manual, and a picture of the real layout.
-The test command passed on clean clones of commit `f12dcb4` (15.1 minutes,
-beside the top's detailed route) and of `5729426` (15.8 minutes); the
-commits after `f12dcb4` change the records, README, the plan, the
-integration manual and `signoff/pending` only.
+The test command passed on a clean clone of commit `ab939e0` (16.1
+minutes).
 
 Open (each with its row in `signoff/pending`):
 
