@@ -306,13 +306,13 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      - 28,302 synthesized
      - 6,368 top cells
    * - r29
-     - top placement and clock tree on r24's views, global route stage in trials: the shared broadcast registers moved to the middle of the spine after global placement (placement -5.8 ps, r28 -11.0 ps; the path to ``u_part0`` 66.5 ps sooner), the buffers below each clock gate in its fence and no spaced rule on clock nets (the first global route's spot at the tracker's entry gates did not clear without them), one net held out of the stage's repair for the router's GRT-0183; global route -157.6 ps on the budget views; not routed
+     - top placement and clock tree on r24's views, global route stage in trials: the shared broadcast registers moved to the middle of the spine after global placement (placement -5.8 ps, r28 -11.0 ps; the path to ``u_part0`` 66.5 ps sooner), the buffers below each clock gate in its fence and no spaced rule on clock nets (the first global route's spot at the tracker's entry gates did not clear without them), one net held out of the stage's repair for the router's GRT-0183; global route -157.6 ps on the budget views; detailed route in a trial to 0 violations in 21 minutes (r28 2 h 01 min)
      - ``5b15996``
      - -157.6 (global route, budget views)
      - -32,504
      - -0.3
      - 0 (first route, 19 iterations)
-     - not routed
+     - router 0 (trial)
      - 28,302 synthesized
      - not counted
 

@@ -202,12 +202,42 @@ The trial without the option is the committed stage:
 The incremental route after the repairs lost 72.3 ps against the setup
 repair's own estimate, where r28's gained 76.0 ps. The cause was not read.
 
+Detailed route (trial)
+----------------------
+
+The committed stage's database was routed in the same trial folder at 10
+threads, which is not the main build's 14 (``TOP_ROUTE_CORES``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - detailed route
+     - r28 (10 threads)
+     - r29 trial (10 threads)
+   * - violations after iterations 0 and 1
+     - 15,392 and 2,054
+     - 13,598 and 1,964
+   * - end
+     - 0 violations after 2 h 01 min
+     - 0 violations after 21 min; 723,934 um of wire, 544,111 vias
+
+From the router's log::
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   [INFO DRT-0267] cpu time = 02:35:37, elapsed time = 00:19:04, memory = 7612.15 (MB), peak = 9477.23 (MB)
+   [INFO ANT-0002] Found 0 net violations.
+
+No clock net carries a spaced rule any more, and the first route's spot at the
+entry gates is gone; which of the two made the route six times faster was
+not taken apart.
+
 Not done
 --------
 
-- r29 was not routed. Its detailed route, eco, sign-off, flat timing, clock
-  report and own checks, and so the broadcast budget and the slew pin that
-  were its aims, are left to the first routed run of this flow, which is
+- r29 was not routed in the main build, and its eco, sign-off, flat timing,
+  clock report and own checks, and so the broadcast budget and the slew pin
+  that were its aims, are left to the first full run of this flow, which is
   the release run from a clean checkout.
 - The held net's slew and timing are as the first route left them and
   were not read.

@@ -65,8 +65,10 @@ R10), and the bench, the protocol model and the specification follow it.
   top's detailed route runs at 14 threads. In a trial of the global route
   stage on r29's clock tree, setup repair ended at -85.3 ps on the budget
   views (r28 -222.3 ps), and the stage at -157.6 ps with TNS -32.5 ns after
-  its incremental route (r28 -146.3 ps, -71.8 ns). r29 was not routed or
-  signed off, so every sign-off and flat figure below is still r28's.
+  its incremental route (r28 -146.3 ps, -71.8 ns); a trial of the detailed
+  route on it reached 0 violations in 21 minutes at 10 threads (r28 2 h 01
+  min). r29 was not signed off, so every sign-off and flat figure below is
+  still r28's.
 
 Every open failure has a row in `signoff/pending`.
 
