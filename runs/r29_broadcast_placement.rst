@@ -232,6 +232,31 @@ No clock net carries a spaced rule any more, and the first route's spot at the
 entry gates is gone; which of the two made the route six times faster was
 not taken apart.
 
+The eco steps then ran on that routed trial database (the eco's own
+extraction, budget views):
+
+.. list-table::
+   :header-rows: 1
+
+   * - eco
+     - r28
+     - r29 trial
+   * - before the swaps
+     - -140.9 ps, hold +2.0 ps
+     - -135.7 ps, hold -1.3 ps
+   * - after the eco's swaps
+     - -120.7 ps, hold +8.0 ps
+     - -83.9 ps, hold +0.4 ps
+   * - after ``eco_vt``
+     - -82.0 ps, TNS -2.2 ns, hold +8.0 ps
+     - -29.7 ps, TNS -82.0 ps, hold -24.2 ps; 247 SLVT cells
+
+``eco_vt`` found 27 endpoints under its 8 ps hold margin that no swap
+helped. Which they are was not read; the held net is a scan link into
+``u_trk.port_select[52]``, and the stage's hold repair cannot put a cell on
+it. Its slew report lists ``wb_n_dest[11]`` at 373.6 ps, an output port
+that the sign-off's port load passed in r28.
+
 Not done
 --------
 
@@ -240,7 +265,9 @@ Not done
   that were its aims, are left to the first full run of this flow, which is
   the release run from a clean checkout.
 - The held net's slew and timing are as the first route left them and
-  were not read.
+  were not read; if the hold misses of the eco trial lie on it, the held
+  net needs a hold cell of the stage's pin hold kind, placed without the
+  repair.
 - The budget views' worst setup after the stage is on the descriptor valid
   into ``u_part3``; its cause was not read.
 

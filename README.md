@@ -148,8 +148,11 @@ Open (each with its row in `signoff/pending`):
   of r29's flow.
 - Global route: the installed router stopped r29's repair with GRT-0183 on
   one net, which the stage's repair now leaves alone (`TOP_GRT_HELD_NETS`).
-  That net's slew and timing are then as the first route left them; they
-  were not checked on a routed layout.
+  That net's slew and timing are then as the first route left them. In a
+  trial of the eco on r29's trial route, setup on the budget views ended at
+  -29.7 ps (r28 -82.0 ps) but hold at -24.2 ps on 27 endpoints that no
+  swap helped (r28 +8.0 ps); they were not read, and the held net (a scan
+  link) is one suspect.
 
 ## Use
 
