@@ -252,9 +252,13 @@ extraction, budget views):
      - -29.7 ps, TNS -82.0 ps, hold -24.2 ps; 247 SLVT cells
 
 ``eco_vt`` found 27 endpoints under its 8 ps hold margin that no swap
-helped. Which they are was not read; the held net is a scan link into
-``u_trk.port_select[52]``, and the stage's hold repair cannot put a cell on
-it. Its slew report lists ``wb_n_dest[11]`` at 373.6 ps, an output port
+helped. An own probe on the trial's database (fast corner, the flow's
+constraints and the partition's fast view, the eco's extraction, no OCV)
+puts the worst of them at the block's input port registers, not on the held
+net: ``u_cmd.g_index[0].entry_beat[103]/D`` at -14.0 ps and
+``u_trk.port_data[252]/D`` at -3.6 ps, 17 endpoints under 0 ps, every one
+behind ``cmd_data`` or ``ret_data``. Why the stage's hold repair left them
+(it ended at -0.3 ps) was not read. Its slew report lists ``wb_n_dest[11]`` at 373.6 ps, an output port
 that the sign-off's port load passed in r28.
 
 Not done
@@ -265,9 +269,7 @@ Not done
   that were its aims, are left to the first full run of this flow, which is
   the release run from a clean checkout.
 - The held net's slew and timing are as the first route left them and
-  were not read; if the hold misses of the eco trial lie on it, the held
-  net needs a hold cell of the stage's pin hold kind, placed without the
-  repair.
+  were not read.
 - The budget views' worst setup after the stage is on the descriptor valid
   into ``u_part3``; its cause was not read.
 

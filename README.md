@@ -151,8 +151,9 @@ Open (each with its row in `signoff/pending`):
   That net's slew and timing are then as the first route left them. In a
   trial of the eco on r29's trial route, setup on the budget views ended at
   -29.7 ps (r28 -82.0 ps) but hold at -24.2 ps on 27 endpoints that no
-  swap helped (r28 +8.0 ps); they were not read, and the held net (a scan
-  link) is one suspect.
+  swap helped (r28 +8.0 ps). An own probe puts the worst at the block's
+  input port registers behind `cmd_data` and `ret_data` (-14.0 ps); the
+  cause was not read.
 
 ## Use
 
