@@ -116,8 +116,10 @@ both corners, the flat clock report within 600 ps and 100 ps of skew, the
 hand-off scripts for the whole block (abstract, Liberty models, stand-alone
 constraints with the reference register written in, budget table, checksums
 and their check), the integration manual, and a picture of the real layout.
-The test command passed on a clean clone of commit `ab939e0` (16.1
-minutes).
+The test command passed on clean clones of commit `ab939e0` (16.1
+minutes) and of `5b15996` (19.7 minutes, beside a trial route), the last
+commit that changes the flow; the commits after it change the records and
+README only.
 
 Open (each with its row in `signoff/pending`):
 
