@@ -18,7 +18,9 @@
 # -1.0 ps into a register behind a gated leaf; a trial of these swaps on r21's final database with the
 # sign-off's extraction gave setup +7.5 ps with 290 cells to SLVT and hold +2.0 ps at that register.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+# the pre-tree constraints, which hold no reference register (as in flow/scripts/eco.tcl); the flow
+# constraints are read below on the extracted wires
+load_design 5_route.odb 3_place.sdc
 set db [ord::get_db]
 set block [ord::get_db_block]
 
@@ -28,12 +30,18 @@ if {[$db findLib [file rootname [file tail $lef]]] eq "NULL"} {
   read_lef -library $lef
 }
 
+# The parasitics come before the constraints, which take the port budgets' reference from the mean clock
+# arrival on the wires they find. Read after them, as up to r29's trial, the reference came from wires
+# without parasitics, and this step judged hold at the input ports 25 ps worse than the eco before it
+# (-25.0 ps against +0.4 ps on the same database).
+read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+# the output loads that the constraints set reach the timing only with the parasitics read again
 read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 report_worst_slack -max
 report_worst_slack -min
