@@ -252,13 +252,46 @@ extraction, budget views):
      - -29.7 ps, TNS -82.0 ps, hold -24.2 ps; 247 SLVT cells
 
 ``eco_vt`` found 27 endpoints under its 8 ps hold margin that no swap
-helped. An own probe on the trial's database (fast corner, the flow's
-constraints and the partition's fast view, the eco's extraction, no OCV)
-puts the worst of them at the block's input port registers, not on the held
-net: ``u_cmd.g_index[0].entry_beat[103]/D`` at -14.0 ps and
-``u_trk.port_data[252]/D`` at -3.6 ps, 17 endpoints under 0 ps, every one
-behind ``cmd_data`` or ``ret_data``. Why the stage's hold repair left them
-(it ended at -0.3 ps) was not read. Its slew report lists ``wb_n_dest[11]`` at 373.6 ps, an output port
+helped. An own probe on the trial's database (fast corner, the eco's
+written constraints ``5_route.sdc`` and the partition's fast view, the
+eco's extraction) put the worst of them at the block's input port
+registers, not on the held net: ``u_cmd.g_index[0].entry_beat[103]/D`` at
+-14.0 ps and ``u_trk.port_data[252]/D`` at -3.6 ps, 17 endpoints under
+0 ps, every one behind ``cmd_data`` or ``ret_data``.
+
+Cause (found in the next session): ``eco_vt.tcl`` sourced the flow
+constraints before it read the eco's parasitics, so ``at_mean_arrival``
+chose the port budgets' reference register on wires without parasitics, as
+flat timing once did. The step therefore began at hold -25.0 ps on the same
+database on which the eco before it had ended at +0.4 ps, and it wrote that
+reference into ``5_route.sdc``, which the probe read. Two own probes on the
+trial's database with the committed ``tbl_top.func.sdc`` read after the
+eco's extraction, as the sign-off reads it, give the input ports' worst
+hold as +4.9 ps (fast corner alone, ``u_cmd.g_index[0].entry_beat[103]``)
+and +4.3 ps (slow and fast corners in one session, budget views). The
+step now reads the parasitics first (commit ``deae8d7``). Repeated on the
+trial's routed database (eco and ``eco_vt`` again, folder of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``eco_vt``
+     - parasitics after the constraints
+     - parasitics first (``deae8d7``)
+   * - at its start
+     - -83.9 ps, hold -25.0 ps
+     - -83.9 ps, hold +0.4 ps
+   * - hold swaps
+     - 28 registers to regular threshold
+     - 4 registers
+   * - setup swaps
+     - 469 cells one threshold faster
+     - 479 cells
+   * - at its end
+     - -29.7 ps, TNS -82.0 ps, hold -24.2 ps; 247 SLVT cells
+     - -29.7 ps, TNS -82.0 ps, hold +4.0 ps; 241 SLVT cells
+
+The eco's slew report lists ``wb_n_dest[11]`` at 373.6 ps, an output port
 that the sign-off's port load passed in r28.
 
 Not done

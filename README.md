@@ -152,10 +152,11 @@ Open (each with its row in `signoff/pending`):
   one net, which the stage's repair now leaves alone (`TOP_GRT_HELD_NETS`).
   That net's slew and timing are then as the first route left them. In a
   trial of the eco on r29's trial route, setup on the budget views ended at
-  -29.7 ps (r28 -82.0 ps) but hold at -24.2 ps on 27 endpoints that no
-  swap helped (r28 +8.0 ps). An own probe puts the worst at the block's
-  input port registers behind `cmd_data` and `ret_data` (-14.0 ps); the
-  cause was not read.
+  -29.7 ps (r28 -82.0 ps). The hold miss that the trial's last step showed
+  (-24.2 ps at the input port registers) came from that step reading the
+  constraints before the parasitics, which put the port reference on wires
+  without parasitics; with the order mended (`deae8d7`) the same trial ends
+  at hold +4.0 ps (runs/r29).
 
 ## Use
 
