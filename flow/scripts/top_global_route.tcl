@@ -184,7 +184,11 @@ set ::env(HOLD_SLACK_MARGIN) $::env(TOP_GRT_HOLD_MARGIN)
 # 600th iteration to its 1,300th (25 minutes, the budgeted inputs of the far partitions), and hold repair
 # fixed 1,516 endpoints in about 610 iterations, then spent more than 1,000 on one scan input that it
 # could not fix, inserting and taking back buffers (its -max_passes did not bound that).
-repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_ITERATIONS)
+# Setup repair takes no buffer out here. In the release run from a clean checkout (r30) the router of
+# this release stopped the repair with GRT-0228 (an edge's usage at 65535, a count taken below zero) at
+# its 130th iteration, after rounds of buffer removals that the repair took back; a trial with another
+# port reference stopped so too (GRT-0229, at the 350th). Buffers are removed again by no later step.
+repair_timing_helper -setup -max_iterations $::env(TOP_GRT_SETUP_ITERATIONS) -skip_buffer_removal
 # Setup repair takes buffers out (r26: 60 removed on the budgeted paths) and left 40 pins over their slew
 # limit on this stage's wires, 58 partition input pins over their 100 ps in the sign-off; slew and
 # capacitance are repaired again after it, and after each hold repair.
