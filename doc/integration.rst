@@ -10,11 +10,11 @@ macros. The block runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at
 specification, and its latency and throughput in that document's sections
 Latency and Throughput.
 
-Figures in this manual come from run r28 (RTL of ``2d5a773``, top flow of
-``f12dcb4``), taken from its final database, its whole sign-off run, its
-hand-off and the flat clock report on its final netlists and extracted
-parasitics. The partition's layout is that of r24, signed off at commit
-``065e745``, and both levels were built to the present constraints.
+Figures in this manual come from run r30 (RTL of ``2d5a773``, flow of
+``5f440ca``), in which both levels were built from a clean checkout. They are
+taken from its final databases, its whole sign-off runs, its hand-off and the
+flat clock report on its final netlists and extracted parasitics. The
+partition's layout came out byte for byte that of r24.
 
 Outline
 -------
@@ -198,7 +198,7 @@ The mean is the one that the block's constraints use, with each register's
 arrival taken midway between its early and late arrival. The requirements give
 the 600 ps without naming a corner, so the offset is listed at each.
 
-.. list-table:: Clock pin offset (top's sign-off, r28)
+.. list-table:: Clock pin offset (top's sign-off, r30)
    :header-rows: 1
 
    * - corner
@@ -206,30 +206,31 @@ the 600 ps without naming a corner, so the offset is listed at each.
      - pin offset
      - port registers off the mean, at most
    * - slow
-     - 479.8 ps
-     - 120.2 ps
-     - 22.4 ps
+     - 493.2 ps
+     - 106.8 ps
+     - 39.0 ps
    * - typical
-     - 357.3 ps
-     - 242.7 ps
-     - 20.1 ps
+     - 367.7 ps
+     - 232.3 ps
+     - 32.6 ps
    * - fast
-     - 289.7 ps
-     - 310.3 ps
-     - 22.5 ps
+     - 298.3 ps
+     - 301.7 ps
+     - 28.8 ps
 
-The port registers must lie within 47.2 ps of the mean (5 % of the period).
+The port registers must lie within 47.2 ps of the mean (5 % of the period);
+the farthest, at every corner, is ``u_cmd.g_index[1].entry_beat[102]``, early.
 The APB ports count from the mean ``pclk`` arrival at the APB registers, which
-is 133.2 ps slow, 97.0 ps typical and 76.7 ps fast. The interface specification
+is 133.6 ps slow, 97.3 ps typical and 76.9 ps fast. The interface specification
 gives no pin offset for ``pclk``.
 
 The flat clock report times both levels from the ``clk`` pin on extracted
 wires and gives late arrivals with the constraints' derates. Its means are
-therefore above the sign-off's (514.2 ps against 479.8 ps for the top's
+therefore above the sign-off's (528.6 ps against 493.2 ps for the top's
 registers at the slow corner). The requirements allow 600 ps of insertion and
 100 ps of skew across the hierarchy.
 
-.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r28)
+.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r30)
    :header-rows: 1
 
    * - corner
@@ -238,19 +239,21 @@ registers at the slow corner). The requirements allow 600 ps of insertion and
      - park-buffer clock pins, min / max
      - skew
    * - slow
-     - 485.3 / 514.2 / 550.5 ps
-     - 486.5 / 553.3 ps
-     - 537.6 / 564.9 ps
-     - 79.6 ps
+     - 477.7 / 528.6 / 594.4 ps
+     - 502.3 / 569.8 ps
+     - 553.3 / 581.4 ps
+     - 116.6 ps (100 ps allowed)
    * - fast
-     - 290.7 / 309.8 / 338.0 ps
-     - 306.3 / 369.3 ps
-     - 344.5 / 369.1 ps
-     - 78.6 ps
+     - 285.0 / 318.9 / 354.8 ps
+     - 315.7 / 379.4 ps
+     - 353.9 / 379.2 ps
+     - 94.4 ps
 
-The outer copies (``u_part0``, ``u_part2``, ``u_part4`` and ``u_part6``)
-clock about 9 ps after the inner ones at the slow corner: the mean at their
-flops is 528.2 to 529.3 ps, against 518.7 to 519.9 ps.
+``u_part2`` and ``u_part6`` clock about 9 ps after the other copies at the
+slow corner: the mean at their flops is 545.6 and 545.7 ps, against 534.4 to
+537.1 ps. The skew across the hierarchy comes from the top's own registers,
+whose spread (116.6 ps slow) is wider than the requirements' 100 ps; see
+What was not checked.
 
 Port budgets
 ------------
@@ -398,17 +401,17 @@ buffers.
      - run
    * - top
      - 1.26 % (8.79 mV, in ``u_part2``)
-     - 1.39 % (9.71 mV, in ``u_part3``)
+     - 1.39 % (9.70 mV, in ``u_part3``)
      - 2 %
-     - r28
+     - r30
    * - partition
      - 0.45 % (3.17 mV)
      - 0.45 % (3.18 mV)
      - 1 %
-     - r24
+     - r30 (as r24)
 
-The block draws 575.2 mW on the workload at the typical corner (r28), of which
-555.6 mW is the eight partition copies and 0.11 mW the leakage of the top's
+The block draws 573.3 mW on the workload at the typical corner (r30), of which
+555.6 mW is the eight partition copies and 0.05 mW the leakage of the top's
 own cells.
 
 Resets
@@ -468,7 +471,7 @@ two ends of chain *i*. Partition ``u_partP`` carries chains 4\ *P* to
 4\ *P* + 3 as its own chains 0 to 3. A chain marked inverted delivers the
 complement of the bits shifted into it.
 
-.. list-table:: Scan chains (scan flush of r28)
+.. list-table:: Scan chains (scan flush of r30)
    :header-rows: 1
 
    * - chains
@@ -505,14 +508,14 @@ complement of the bits shifted into it.
 ``scan_en`` high shifts every chain, and it must be held low in functional
 operation. Every clock gate has its test enable on ``scan_en``, so all gates
 are open while the chains shift. The shift mode is timed with both clocks at
-10 ns and the scan budgets above, and its sign-off slack in r28 is +170.1 ps
-for setup and +7.3 ps for hold. In r28 a pattern was shifted through all 36
+10 ns and the scan budgets above, and its sign-off slack in r30 is +170.7 ps
+for setup and +4.1 ps for hold. In r30 a pattern was shifted through all 36
 chains of the final netlist with 110,366 bits compared and no mismatch.
 
 Hand-off views
 --------------
 
-``make handoff RUN=r28`` writes the hand-off views of both levels' final
+``make handoff RUN=r30`` writes the hand-off views of both levels' final
 databases to ``build/handoff``. ``RUN`` names the run and is written into the
 first line of every SDC, and the target fails without it.
 ``HANDOFF_CONSTRAINTS`` names the constraints folder that the SDCs and the
@@ -578,21 +581,21 @@ models are written without the clock driver and with zero source latency, so
 their arcs start at the ``clk`` and ``pclk`` pins. Their own slack therefore
 differs from the sign-off's.
 
-.. list-table:: Worst slack of ``tbl_top``, functional mode (r28)
+.. list-table:: Worst slack of ``tbl_top``, functional mode (r30)
    :header-rows: 1
 
    * - corner
      - model setup / hold
      - sign-off setup / hold
    * - slow
-     - 8.85 / 23.56 ps
-     - 8.85 / 23.56 ps
+     - 10.17 / 17.78 ps
+     - 9.23 / 12.69 ps
    * - typical
-     - 137.88 / 15.51 ps
-     - 135.35 / 15.51 ps
+     - 121.63 / 14.67 ps
+     - 118.75 / 11.78 ps
    * - fast
-     - 188.45 / 7.34 ps
-     - 186.85 / 7.34 ps
+     - 178.72 / 4.14 ps
+     - 176.93 / 4.14 ps
 
 The models see the partitions only through the partition's views, as the
 block's sign-off does.
@@ -621,12 +624,12 @@ Liberty view from the platform.
    read_sdc tbl_top.func.sdc
 
 With ``tbl_corner`` set, each SDC gave the sign-off's worst setup and hold
-slack to 0.00 ps at every corner on r28. Without it, as in a session of
+slack to 0.00 ps at every corner on r30. Without it, as in a session of
 several corners, each clock takes the one register that stays nearest the
-mean over all three corners. In r28 the worst slacks then moved by -3.81 to
-+1.63 ps (the widest is the partition's functional hold at the slow corner),
-and the top's functional setup at the slow corner came out 8.40 ps instead
-of 8.85 ps. Timing that stands in for
+mean over all three corners. In r30 the worst slacks then moved by -3.81 to
++0.55 ps (the widest is the partition's functional hold at the slow corner),
+and the top's functional setup at the slow corner came out 9.16 ps instead
+of 9.23 ps. Timing that stands in for
 the sign-off must set ``tbl_corner``. A comment above each reference pin
 gives the clock's mean arrival at every corner.
 
@@ -655,7 +658,7 @@ target.
 
    * - check
      - what must hold
-     - r28
+     - r30
    * - ``tbl_top_*.lib``
      - as many signal pins as the netlist has ports, at every corner
      - 1,700 of 1,700
@@ -676,7 +679,7 @@ target.
 ``make handoff-bad-case`` checks the folder check itself. The real hand-off
 must pass first. The target then links a copy, removes ``tbl_top.lef``,
 empties ``tbl_top_fast.lib``, and must fail with exactly those two faults. On
-r28 it failed as required::
+r30 it failed as required::
 
    tbl_top.lef is missing
    tbl_top_fast.lib is empty
@@ -696,22 +699,27 @@ the high side.
 What was not checked
 --------------------
 
-- The block is not signed off. Its whole sign-off run on r28 passes every
-  check but three. Slack failed only on an open item that r28 had already
-  closed, and every slack item passes (setup +8.9 ps, hold +7.3 ps).
-  Electrical finds one partition input over its 100 ps slew limit
-  (``u_part0/bc_data[61]`` at 101.4 ps). Drc finds 731 markers of M4.W.3 on
-  the park buffers' supply pads. Those markers appear because the top's
-  check draws the park buffers empty, and an own check places every one of
-  them on such a pad. The partition alone is signed off (SIGNOFF PASS).
-- Flat timing across both levels passes setup and hold in both modes at
-  both corners on r28 (func slow +11.7 ps setup, func fast +7.3 ps hold). The
-  broadcast group uses 477.9 ps outside the partition against its 450 ps
-  budget, on the path from the tracker to ``u_part0``. The partition's fast
-  view passes hold at its inputs by about 14 ps more than flat timing finds,
-  so the top holds every partition input pin to 45 ps of hold on the views.
-  Timing of the block through the partition's views alone does not see
-  either of these.
+- The block is not signed off as a whole. Its whole sign-off run on r30
+  passes every check but drc, which finds 983 markers of M4.W.3 on the park
+  buffers' supply pads. Those markers appear because the top's check draws
+  the park buffers empty, and an own check places every one of them on such
+  a pad. The partition alone is signed off (SIGNOFF PASS, also with the
+  release bars).
+- Flat timing across both levels misses setup by 1.8 ps on 2 endpoints in
+  func at the slow corner on r30 (``cmd_data[78]`` into ``u_cmd``), and
+  passes setup and hold in every other mode and corner (func fast hold
+  +4.1 ps). Flat timing counts the port delays from the mean over both
+  levels' registers, 11.0 ps later at the slow corner than the mean at the
+  top's registers, which the block's constraints and its hand-off use; on
+  those the same path has +9.2 ps. Every port group is within its budget
+  outside the partition. The partition's fast view passes hold at its
+  inputs by about 14 ps more than flat timing finds, so the top holds every
+  partition input pin to 45 ps of hold on the views. Timing of the block
+  through the partition's views alone does not see these differences.
+- The flat clock report finds 116.6 ps of skew across both levels at the
+  slow corner, against the 100 ps that the requirements allow, from the
+  spread of the top's own flops (477.7 to 594.4 ps); insertion is within
+  600 ps everywhere.
 - The clock report reading the top from its database alone was not run.
 - The kit has no antenna rules, so antennas were not checked.
 - IR drop is static only. Power comes from a simulation without cell delays,

@@ -2,32 +2,32 @@ name,figure,value
 tbl_part,bench_sector_latency,9
 tbl_part,bench_stream_latency,13
 tbl_part,bench_wave_cycles,16
-tbl_part,cell_area_um2,5431.14
+tbl_part,cell_area_um2,5439.81
 tbl_part,core_area_um2,13243.2
 tbl_part,die_area_um2,13747.1
 tbl_part,excepted_endpoints,0
 tbl_part,exceptions,2
-tbl_part,hold_slack_ns,0.007289
+tbl_part,hold_slack_ns,0.007674
 tbl_part,period_ns,0.943
-tbl_part,power_mw,69.5328
-tbl_part,setup_slack_ns,0.010199
+tbl_part,power_mw,69.4475
+tbl_part,setup_slack_ns,0.008992
 tbl_part,synth_cells,29858
 tbl_part,timed_endpoints,27348
-tbl_part,wire_length_um,243766
+tbl_part,wire_length_um,242877
 tbl_top,bench_phase_latency,15
 tbl_top,bench_sector_latency,9
 tbl_top,bench_stream_latency,13
 tbl_top,bench_wave_cycles,16
-tbl_top,cell_area_um2,6367.77
+tbl_top,cell_area_um2,6055.72
 tbl_top,core_area_um2,151095
 tbl_top,die_area_um2,152904
 tbl_top,excepted_endpoints,732
 tbl_top,exceptions,14
-tbl_top,hold_slack_ns,0.007339
+tbl_top,hold_slack_ns,0.004137
 tbl_top,max_delays_ns,0.943
 tbl_top,period_ns,0.943
-tbl_top,power_mw,575.174
-tbl_top,setup_slack_ns,0.008854
+tbl_top,power_mw,573.348
+tbl_top,setup_slack_ns,0.009234
 tbl_top,synth_cells,28302
 tbl_top,timed_endpoints,36498
-tbl_top,wire_length_um,668248
+tbl_top,wire_length_um,724022
