@@ -22,9 +22,10 @@ The run went in two parts:
       [ERROR GRT-0228] Horizontal edge usage exceeds the maximum allowed. (843, 203) usage=65535 limit=3300
       Error: top_global_route.tcl, 187 GRT-0228
 
-   at the repair's 130th iteration. The repair had removed buffers in rounds
-   of five and taken them back (its journal) four times before. An usage of
-   65535 is a count taken below zero. The held net of r29
+   at the repair's 130th iteration. In its rows before that, the count of
+   removed buffers rose by about five every ten iterations and fell back
+   twice (at the 55th and the 116th), as the repair took moves back. A usage
+   of 65535 is a count taken below zero. The held net of r29
    (``TOP_GRT_HELD_NETS``) was no help here: the stage's netlist differs
    from r29's trial, whose clock tree database this run did not repeat byte
    for byte.
