@@ -104,7 +104,7 @@ layout. The test command passed on a clean clone of commit `5f440ca`
 (28.1 minutes, beside the top's `--release` run; 19.2 minutes on `deae8d7` beside the partition's build), the last commit that changes the flow; the commits after it change
 the records, the documents and `signoff/pending` only.
 
-Open (each with its row in `signoff/pending`):
+Open (every failing check has its row in `signoff/pending`):
 
 - **Flat timing**, func at the slow corner: setup -1.8 ps on 2 endpoints
   (`cmd_data[78]` into `u_cmd.g_index[1]` and `[2].entry_beat[78]`). The
@@ -115,8 +115,11 @@ Open (each with its row in `signoff/pending`):
   was not read.
 - **Flat clock report**: skew across the hierarchy 116.6 ps at the slow
   corner against 100 ps, from the top's own flops (477.7 to 594.4 ps). It
-  passed in r28 (79.6 ps) and follows r29's change to the tree below the
-  clock gates; the early and late registers were not read.
+  passed in r28 (79.6 ps), before r29's change to the trees below the clock
+  gates. An own probe of the top alone puts the latest at the mask registers
+  of one tracker entry (`u_trk.g_entry[29]`, about 551 ps midway between
+  early and late) and the earliest in the coalescer (about 448 ps); why
+  that entry's gated tree is late was not read.
 - **Top drc** (`tool:` row): the top's sign-off draws the park buffers
   empty, so their supply pads show as 983 M4.W.3 markers; `make
   pad-markers` stands in and places every one on such a pad. The top's
