@@ -101,8 +101,9 @@ the fast corner and in shift at both, the hand-off of the whole block
 register written in, budget table, checksums and their check, with its bad
 case), the integration manual on r30's figures, and a picture of the real
 layout. The test command passed on a clean clone of commit `5f440ca`
-(28.1 minutes, beside the top's `--release` run; 19.2 minutes on `deae8d7` beside the partition's build), the last commit that changes the flow; the commits after it change
-the records, the documents and `signoff/pending` only.
+(28.1 minutes, beside the top's `--release` run), the last commit that
+changes the flow, and on a clean clone of `9009636` (19.1 minutes); the
+commits after it change the records and README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
