@@ -8,9 +8,12 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# the park buffer macro has a typical view only, so it takes 10% each way
+# the park buffer macro has a typical view only, so its delays take 10% each way and its setup and hold
+# checks are 10% larger; sta scales a hold check by the early factor and a setup check by the late one
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
 # The slew that the top's spine may deliver is a limit on every input, which the views carry to the top:

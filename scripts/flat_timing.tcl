@@ -68,9 +68,12 @@ foreach copy $copies {
   read_spef -path [get_full_name $copy] $part_spef
 }
 # the park buffer macros inside the partitions have a typical view only, which the partition's own
-# constraints derate by 10 % each way; the top's constraints never see a macro, so the derate is repeated
+# constraints derate: delays by 10 % each way and setup and hold checks 10 % larger; the top's
+# constraints never see a macro, so the derate is repeated
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -early -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late -cell_check 1.10 [get_lib_cells */fakeregfile_64x64]
 set_propagated_clock [all_clocks]
 
 # the partition's port budgets in the functional mode (plan, Partition port budgets): the time outside the
