@@ -320,7 +320,8 @@ due tables see the broadcast, as they were computed from the lookup before.
      - A return now reaches the writeback pins one edge later. Component 0
        of the lanes that it completes is at *t* + 6 and component *c* - 1 at
        *t* + 5 + *c*, at most *t* + 9. Every phase of the sustained stream
-       also moves by one edge, so its worst case is *t* + 15. The interface
+       also moves by one edge, so its worst case is *t* + 15 with the same
+       L1 round trip for every request. The interface
        specification still gives *t* + 5, *t* + 4 + *c* and *t* + 14. The
        plan still says that ``bc_data`` is the return port register, that
        the lookup and the spine share the cycle to the partitions' ``bc_*``

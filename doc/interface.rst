@@ -16,11 +16,12 @@ Clocks and edges
 ----------------
 
 ``clk`` is the core clock (943 ps). ``pclk`` is the APB clock (4 ns) and is
-asynchronous to ``clk``. Every core port is sampled and driven on the rising
-edge of ``clk``, and every APB port on the rising edge of ``pclk``. In this
-document, edge *t* means a rising edge of ``clk``, and "at edge *t*" means
-sampled at edge *t* for an input and driven from a register that changes at
-edge *t* for an output.
+asynchronous to ``clk``. ``pclk`` can run at any period of 4 ns or longer.
+``pclk`` may stop between APB transfers, and runs during an APB reset. Every
+core port is sampled and driven on the rising edge of ``clk``, and every APB
+port on the rising edge of ``pclk``. In this document, edge *t* means a
+rising edge of ``clk``, and "at edge *t*" means sampled at edge *t* for an
+input and driven from a register that changes at edge *t* for an output.
 
 Top-level ports
 ---------------
@@ -215,9 +216,11 @@ sector ``A[44:5] + 1`` (mod 2^40).
 The format is read from the format table when the header is accepted. A later
 write to that table entry does not change a wave that is already accepted.
 
-A header is accepted only while one of the eight wave slots is free. Index
-beats of one wave can be accepted while the previous wave's addresses are
-still being issued.
+A header is accepted only while one of the eight wave slots is free.
+``cmd_ready`` can also be low while address issue is behind. Index beats of
+one wave can be accepted while the previous wave's addresses are still being
+issued. ``cmd_valid`` may fall, and ``cmd_data`` change, before the beat is
+accepted.
 
 Formats
 -------
@@ -355,12 +358,12 @@ and two lanes in one sector share one request only when no other sector was
 allocated between them. Lanes are never reordered to save requests.
 
 An entry's request is sent once its lane list is final, that is, when the wave
-allocates its next entry or its last lane has been taken. An entry is in use
-from its allocation until it retires. At most 63 entries are in use, because an
-entry is not allocated again while the entry after it is in use. This keeps an
-entry and the park slot that it indexes within one wave, since a lane can hold
-a parked half at an entry whose own sector has returned while the next one has
-not.
+allocates its next entry or its last lane (lane 31, active or not) has been
+taken. An entry is in use from its allocation until it retires. At most 63
+entries are in use, because an entry is not allocated again while the entry
+after it is in use. This keeps an entry and the park slot that it indexes
+within one wave, since a lane can hold a parked half at an entry whose own
+sector has returned while the next one has not.
 
 Address issue takes 32 / LANES_PER_CYCLE cycles a wave when each cycle's lanes
 need at most one new entry. A cycle whose lanes need more new entries takes one
@@ -379,8 +382,10 @@ The block grants eight initial credits and then one credit for every return
 that it samples outside reset, whether the return is used or dropped. It gives
 credits one a cycle on ``ret_credit``, in order, as soon as it owes one, except
 that the initial eight start at edge *r* + 16, where *r* is the first edge that
-samples ``rst_n`` high after a reset (see Resets). The sender counts credits
-from zero at its own reset and must be out of reset by edge *r* + 16.
+samples ``rst_n`` high after a reset (see Resets). The credit for a return
+sampled at edge *t* is at edge *t* + 1, or later while earlier credits wait.
+The sender counts credits from zero at its own reset and must be out of reset
+by edge *r* + 16.
 
 Tag lookup
 ^^^^^^^^^^
@@ -391,8 +396,8 @@ the entry's current wrap. The earliest such return is sampled at the edge
 after the request first appears on ``l1_req_data``, which may come before the
 request is accepted. The request must then still be accepted once. The lookup marks the entry returned at once, so a
 duplicate in the next cycle is dropped. Any other return (a duplicate, a stale wrap, a tag
-that was never sent) is dropped. It changes nothing but the ``DROPPED`` counter
-and the credit count.
+that was never sent) is dropped. It changes nothing but the ``RETURNS`` and
+``DROPPED`` counters and the credit count.
 
 A used return is broadcast to the partitions with the lanes of its entry. Each
 lane whose element is whole after this sector (its only sector, or the second
@@ -414,7 +419,8 @@ For each accepted wave with component count *c*:
 - every active lane gets components 0 to *c* - 1 exactly once, and no beat
   carries an inactive lane;
 - exactly one beat has ``wb_*_last`` high. It is the wave's final beat, it may
-  carry data, and a wave with no active lane gets it with an empty mask;
+  carry data, and a wave with no active lane gets it with an empty mask. An
+  empty last beat has component 0;
 - the lanes of one beat are those that became ready together or were waiting
   when the beat's group started. Its components go out in consecutive beats, 0
   first, with no other beat between them.
@@ -440,10 +446,12 @@ Under contention a return waits for the groups ahead of it. In a sustained
 stream of aligned 16-byte elements with four components, one wave every 16
 cycles leaves no spare beat, and a wave's first lanes can wait for the
 previous wave's final group. The last component of a return is then at the
-pins by edge *t* + 15. Where the groups fall against the wave boundary depends
-on the phase of the stream, so the bound is reached only in some phases. The
-register between the tag lookup and the partitions adds one edge to the
-latency in every phase.
+pins by edge *t* + 15 when the L1 answers every request after the same round
+trip. Where the groups fall against the wave boundary depends on the phase of
+the stream, so the bound is reached only in some phases. The register between
+the tag lookup and the partitions adds one edge to the latency in every phase.
+When the round trip varies, a wave's first returns can wait for all of the
+previous wave's remaining groups, and no bound is given.
 
 Throughput
 ^^^^^^^^^^
@@ -500,11 +508,12 @@ whose ``apb_paddr[1:0]`` is not 0 ends with an error.
      - headers with an invalid format
 
 The counters are 32 bits and wrap. A write to a counter or an access to any
-other offset ends with ``apb_pslverr`` high and has no effect, and a read then
-returns 0. While the core is in reset every access ends with
-``apb_pslverr`` high and has no effect, so a read that ends without an error
-always returns the register's value and a write that ends with an error
-changed nothing. A ``FMT`` write takes effect for every header accepted after
+other offset ends with ``apb_pslverr`` high and has no effect. While the core
+is in reset every access ends with ``apb_pslverr`` high and has no effect, so
+a read that ends without an error always returns the register's value and a
+write that ends with an error changed nothing. A read that ends with an error
+returns 0. A counter read returns the number of events up to a ``clk`` edge
+within the transfer. A ``FMT`` write takes effect for every header accepted after
 the write's transfer ends. A header accepted while the transfer is in progress
 can see either value.
 
@@ -554,9 +563,11 @@ Core reset
 From the third edge after ``rst_n`` falls until the block leaves reset,
 ``cmd_ready``, ``l1_req_valid``, ``ret_credit``, ``wb_n_valid`` and
 ``wb_s_valid`` are low and every return is dropped without a credit. Let *r* be
-the first edge that samples ``rst_n`` high. ``cmd_ready`` can rise at edge
-*r* + 2, so the first beat can be accepted at edge *r* + 3, and the initial
-credits start at edge *r* + 16.
+the first edge that samples ``rst_n`` high. ``cmd_ready`` rises at edge
+*r* + 2 unless the APB reset holds it low, so the first beat can be accepted at
+edge *r* + 3, and the initial credits start at edge *r* + 16. An APB transfer
+that starts after ``rst_n`` rises is performed. One in progress when it rises
+may end either way.
 
 A core reset drops every wave in flight without its last beat. The command
 sender, the L1 and the register file must therefore be reset with the block,
@@ -574,7 +585,9 @@ An APB transfer in progress when ``presetn`` falls is abandoned. Its request
 is either performed whole or not at all, and the core side is idle when the
 reset ends. The minimum length of 4 ``pclk`` cycles covers the APB side's
 synchronizer, the clearing of the request and its passage through the core's
-request synchronizer before the core side leaves reset.
+request synchronizer before the core side leaves reset. From the third
+``pclk`` edge after ``presetn`` falls until it rises, ``apb_pready`` is low. A
+transfer may start at the first ``pclk`` edge after ``presetn`` rises.
 
 Both resets
 ^^^^^^^^^^^

@@ -227,7 +227,8 @@ at the pins by edge 9, inside the 11 that the shader scheduler needs. The
 sustained stream was never bound by 11: one wave every 16 cycles leaves no
 spare beat (design review R4), and its worst phase, where a wave's first lanes
 wait for the previous wave's final group, goes from edge 14 to edge 15 with
-the stage, which the specification now states. The broadcast stage delays the
+the stage, which the specification states for an L1 that answers every
+request after the same round trip. The broadcast stage delays the
 tracker's view of the broadcast by the same edge, so ``ws_*`` and the
 writeback control stay in step with the partitions.
 

@@ -165,18 +165,21 @@ the model fails that bound, and the case runs to *t* + 16. The requirement of
 11 cycles without contention is met, at *t* + 9.
 
 The sustained stream of aligned 16-byte elements is too long for the model,
-so it was worked through by hand. One return arrives each cycle, each group is
-four beats, and so groups recur every four edges in a fixed phase to the wave
-boundary. At a boundary, the older wave's last lanes and the younger wave's
-first lanes can fall into the same group window, and one of them then waits a
-whole group more. No ordering of groups removes the extra wait, because a beat
-writes a single wave and the writeback has no spare beat at one wave every 16
-cycles. Without the broadcast stage the worst latency over the four phases was
-11, 12, 13 or 14 edges. The stage adds one edge in every phase, so the four
-phases now give 12, 13, 14 and 15 edges, and the interface specification's
-bound in the sustained stream is *t* + 15. It is reached in the phase where a
-wave's first lanes wait for the previous wave's final group. The workload
-run's phase gives 13.
+so it was worked through by hand. One return arrives each cycle in request
+order, each group is four beats, and so groups recur every four edges in a
+fixed phase to the wave boundary. At a boundary, the older wave's last lanes
+and the younger wave's first lanes can fall into the same group window, and
+one of them then waits a whole group more. No ordering of groups removes the
+extra wait, because a beat writes a single wave and the writeback has no spare
+beat at one wave every 16 cycles. Without the broadcast stage the worst
+latency over the four phases was 11, 12, 13 or 14 edges. The stage adds one
+edge in every phase, so the four phases now give 12, 13, 14 and 15 edges, and
+the interface specification's bound in the sustained stream is *t* + 15 when
+the L1 answers every request after the same round trip. It is reached in the
+phase where a wave's first lanes wait for the previous wave's final group. The
+workload run's phase gives 13 edges. With a varying round trip, returns arrive
+out of request order, a wave's first lanes can wait for all of the previous
+wave's remaining groups, and no bound holds.
 
 **The rule on the entry after.** With ``DROP_REUSE_RULE`` set, an entry is
 allocated again while its park slot still holds a half of the previous wave
@@ -271,7 +274,8 @@ testbench case in ``tests/cases/``.
        second lane's last component is at *t* + 1 + 16.
    * - ``stream_phase``
      - The sustained workload behind a one-lane wave whose return is held
-       back long enough to reach each of the four phases. Check that no
+       back long enough to reach each of the four phases, with the same
+       round trip for every request. Check that no
        return of the steady stream is later than *t* + 15, and print the
        worst latency of each phase (12, 13, 14 and 15).
    * - ``stale_and_duplicate``

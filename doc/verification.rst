@@ -248,8 +248,9 @@ returns, dropped returns and APB transfers checked.
      - Four streams, one after the other from an idle block. Each is a
        one-lane RGBA32 wave followed by the 40 waves of the workload run,
        with the one-lane wave's return held back by 1, 15, 14 and 0 cycles
-       beyond the round trip of 48. Every return of waves 10 to 40 of a
-       stream must have its last component at the pins by *t* + 15.
+       beyond the round trip of 48, which is the same for every other
+       request. Every return of waves 10 to 40 of a stream must have its
+       last component at the pins by *t* + 15.
      - ``phase_latency`` (at most 15)
      - R4
 

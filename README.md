@@ -61,7 +61,7 @@ Every open failure has a row in `signoff/pending`.
 | port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 386.5, descriptors 384.4, formats 408.6, writeback select 386.5, reset 267.5, writeback 469.5 ps |
 | sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) |
-| sustained stream latency | 15 (specification, with the broadcast stage) | 13 in the workload run (`bench_stream_latency`), 15 in the worst of four phases (`bench_phase_latency`) |
+| sustained stream latency | 15 (specification, with the same L1 round trip for every request) | 13 in the workload run (`bench_stream_latency`), 15 in the worst of four phases (`bench_phase_latency`) |
 | cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass |
 | clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 477.7 to 594.4 ps, partition flops 502.3 to 569.8 ps, park-buffer clock pins up to 581.4 ps (within 600 ps); partition alone 260.8 to 317.1 ps |
 | skew across the hierarchy | 100 ps | 116.6 ps slow, 94.4 ps fast (own report, both levels, extracted; **FAIL**, r28 79.6 ps); partition alone 67.9 ps slow |
