@@ -14,7 +14,12 @@ Figures in this manual come from run r30 (RTL of ``2d5a773``, flow of
 ``5f440ca``), in which both levels were built from a clean checkout. They are
 taken from its final databases, its whole sign-off runs, its hand-off and the
 flat clock report on its final netlists and extracted parasitics. The
-partition's layout came out byte for byte that of r24.
+partition's layout came out byte for byte that of r24. Its constraints then
+derated the park-buffer macro's delays but not its setup and hold checks.
+The partition was built again with both in run r31 (constraints of
+``029bb0f``) and passes its sign-off there, with setup +10.1 ps at the slow
+corner and hold +7.4 ps at the fast corner. The block has not yet been
+built, timed flat or handed off on that partition.
 
 Outline
 -------
@@ -689,8 +694,9 @@ Estimates
 ---------
 
 The park-buffer macro ``fakeregfile_64x64`` has abstract views and a Liberty
-view at the typical corner only, which the constraints derate by 10 % each way.
-Every figure that rests on it is therefore an estimate: the insertion at its
+view at the typical corner only. The constraints derate its delays by 10 %
+each way and make its setup and hold checks 10 % larger (55 ps in place of
+the view's 50 ps at every input). Every figure that rests on it is therefore an estimate: the insertion at its
 clock pins, any timing through it, its area, power and IR drop. Power counts
 each park buffer at 7.83 mW (the 5.83 mW of its Liberty view plus 2 mW), where
 the requirements assume 2 mW a macro, so the power and IR figures above are on

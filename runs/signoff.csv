@@ -2,18 +2,18 @@ name,figure,value
 tbl_part,bench_sector_latency,9
 tbl_part,bench_stream_latency,13
 tbl_part,bench_wave_cycles,16
-tbl_part,cell_area_um2,5439.81
+tbl_part,cell_area_um2,5442.35
 tbl_part,core_area_um2,13243.2
 tbl_part,die_area_um2,13747.1
 tbl_part,excepted_endpoints,0
 tbl_part,exceptions,2
-tbl_part,hold_slack_ns,0.007674
+tbl_part,hold_slack_ns,0.007365
 tbl_part,period_ns,0.943
-tbl_part,power_mw,69.4475
-tbl_part,setup_slack_ns,0.008992
+tbl_part,power_mw,69.4905
+tbl_part,setup_slack_ns,0.010059
 tbl_part,synth_cells,29858
 tbl_part,timed_endpoints,27348
-tbl_part,wire_length_um,242877
+tbl_part,wire_length_um,243218
 tbl_top,bench_phase_latency,15
 tbl_top,bench_sector_latency,9
 tbl_top,bench_stream_latency,13

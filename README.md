@@ -19,24 +19,30 @@ park-buffer macros have no layout and show as empty slots.
 ## Status
 
 The design is **not signed off as a whole**, and release 1.0 is **not
-made**. Every figure below comes from r30 (record `runs/r30_release.rst`),
-the release run: both levels built from a clean clone with an empty build
-folder, on the flow of commit `5f440ca`. The run needed two makes: the
-first stopped in the top's global route stage on a fault of the installed
-router (GRT-0228), and the second redid the top from that stage after
-commit `5f440ca` (setup repair without buffer removal there); every earlier
-stage's inputs are the same at that commit. Release 1.0 waits for one
-uninterrupted run, and for flat timing and the flat clock report to pass.
+made**. The partition's figures come from r31 (record
+`runs/r31_macro_check_derate.rst`), a release run from a clean clone of
+commit `029bb0f` with an empty build folder. Its constraints derate the
+park-buffer macro's setup and hold checks by 10 % as well as its delays,
+which no earlier run did. The top of r31 had not reached its sign-off when
+this was written: its first global route needed 60 congestion iterations
+and ended with 2 overflows and setup at -205.6 ps (r30 -73.8 ps). The top's
+and the flat figures below therefore still come from r30 (record
+`runs/r30_release.rst`, flow of `5f440ca`), whose partition had the
+macro's checks at their typical values. Release 1.0 waits for one
+uninterrupted run with the present constraints, and for flat timing and
+the flat clock report to pass.
 
-- **Partition**: **SIGNOFF PASS tbl_part**, both in the run with `--record`
-  (28 checks) and with `--release` (29 checks): setup +9.0 ps, hold
-  +7.7 ps, IR drop 0.45 %. Its layout and views came out byte for byte
-  those of r24.
-- **Top**: **SIGNOFF OPEN tbl_top** in the run with `--record`: 28 checks pass, and only drc is open, under its `tool:` row. Setup +9.2 ps at the slow corner
+- **Partition (r31)**: **SIGNOFF PASS tbl_part**, both in the run with
+  `--record` (28 checks) and with `--release` (29 checks): setup +10.1 ps
+  at the slow corner, hold +7.4 ps at the fast corner, IR drop 0.44 %.
+  Every park-buffer input pin meets the 10 % larger checks; the least hold
+  margin is +10.96 ps at `u_lane3.u_park_hi.u_ram/wdata_in[56]` (55.00 ps
+  hold time, 50.00 ps before the change).
+- **Top (r30)**: **SIGNOFF OPEN tbl_top** in the run with `--record`: 28 checks pass, and only drc is open, under its `tool:` row. Setup +9.2 ps at the slow corner
   (`cmd_data[78]` into `u_cmd.g_index[1].entry_beat[78]`), hold +4.1 ps
   at the fast corner, every pin within its slew limit (r28 had one pin
   over), and lvs, routing, power (573.3 mW) and IR drop pass. Drc finds 983 markers of M4.W.3 in the 314 windows that its deck ran on, on the park buffers' supply pads, which the top's check draws without the macro's pins; `make pad-markers` stands in (983 on pads, 0 off, PASS).
-- **Flat timing** of both levels' final netlists with every copy's
+- **Flat timing (r30)** of both levels' final netlists with every copy's
   parasitics: setup and hold pass in func at the fast corner and in shift at
   both, and every port group is within its budget outside the partition
   (broadcast 386.5 ps of 450, r28 477.9 ps). func at the slow corner
@@ -47,33 +53,34 @@ uninterrupted run, and for flat timing and the flat clock report to pass.
   under the three entry gates, and flat timing counts the port delay from
   the mean over both levels' registers, 11.0 ps later than the mean at the
   top's registers that the top's sign-off uses (+9.2 ps on the same path).
-- **Flat clock report**: **FAIL** on skew. Every flop and park-buffer clock pin of both levels is within 600 ps of the `clk` pin (at most 594.4 ps), but the skew across the hierarchy is 116.6 ps at the slow corner against 100 ps (94.4 ps fast; r28 79.6 ps). The spread is the top's own flops (477.7 to 594.4 ps); inside each partition copy the flops span 56.2 ps.
-- **Hand-off** (`make handoff RUN=r30`): the check passed on all 19 views;
+- **Flat clock report (r30)**: **FAIL** on skew. Every flop and park-buffer clock pin of both levels is within 600 ps of the `clk` pin (at most 594.4 ps), but the skew across the hierarchy is 116.6 ps at the slow corner against 100 ps (94.4 ps fast; r28 79.6 ps). The spread is the top's own flops (477.7 to 594.4 ps); inside each partition copy the flops span 56.2 ps.
+- **Hand-off** (`make handoff RUN=r30`, not yet rebuilt on r31): the check passed on all 19 views;
   the stand-alone constraints repeat the sign-off's slacks to 0.00 ps with
   the corner's reference register.
 
 Every open failure has a row in `signoff/pending`.
 
-| target (requirements) | limit | measured (r30, flow of `5f440ca`) |
+| target (requirements) | limit | measured (partition r31, flow of `029bb0f`; top and flat r30, flow of `5f440ca`) |
 |---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +9.0 ps (sign-off); top +9.2 ps (sign-off); flat timing -1.8 ps on 2 endpoints (open) |
-| hold | 0 ps | partition +7.7 ps (sign-off); top +4.1 ps at the fast corner (sign-off); flat timing +4.1 ps fast (func), +7.0 ps (shift), +15.6 ps slow |
+| core clock, setup at the slow corner | 0 ps | partition +10.1 ps (r31 sign-off); top +9.2 ps (r30 sign-off); flat timing -1.8 ps on 2 endpoints (r30, open) |
+| hold | 0 ps | partition +7.4 ps at the fast corner (r31 sign-off); top +4.1 ps at the fast corner (r30 sign-off); flat timing +4.1 ps fast (func), +7.0 ps (shift), +15.6 ps slow (r30) |
+| hold at the park-buffer pins, check +10 % | 0 ps | +10.96 ps (r31, own probe, func fast; 55.00 ps hold time) |
 | port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 386.5, descriptors 384.4, formats 408.6, writeback select 386.5, reset 267.5, writeback 469.5 ps |
 | sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) |
 | sustained stream latency | 15 (specification, with the same L1 round trip for every request) | 13 in the workload run (`bench_stream_latency`), 15 in the worst of four phases (`bench_phase_latency`) |
 | cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass |
-| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 477.7 to 594.4 ps, partition flops 502.3 to 569.8 ps, park-buffer clock pins up to 581.4 ps (within 600 ps); partition alone 260.8 to 317.1 ps |
-| skew across the hierarchy | 100 ps | 116.6 ps slow, 94.4 ps fast (own report, both levels, extracted; **FAIL**, r28 79.6 ps); partition alone 67.9 ps slow |
-| hold buffers | under 10 % of cell area | partition 1.81 %, top 2.50 % (1,895 cells, the pin hold cells counted) |
+| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow, r30): top flops 477.7 to 594.4 ps, partition flops 502.3 to 569.8 ps, park-buffer clock pins up to 581.4 ps (within 600 ps); partition alone (r31) 260.9 to 331.9 ps |
+| skew across the hierarchy | 100 ps | 116.6 ps slow, 94.4 ps fast (own report, both levels, extracted, r30; **FAIL**, r28 79.6 ps); partition alone 77.3 ps slow (r31) |
+| hold buffers | under 10 % of cell area | partition 1.82 % (r31), top 2.50 % (r30, 1,895 cells, the pin hold cells counted) |
 | SLVT cells | 35 % | partition 0 %, top 0.68 % (260 cells, own check) |
 | partition utilization | 52 % at the start | 50.5 % at the start, 55.7 % routed |
 | outline (goal) | 13,748 / 152,905 um2 | 13,747 / 152,905 um2 (128.25 x 107.19, 553.0 x 276.5 um) |
 | channels between partitions | 12 um | 10 um (r07) |
-| static IR drop, partition / top | 1 % / 2 % | partition 0.45 % VDD, 0.45 % VSS; top 1.26 % VDD, 1.39 % VSS (sign-off; estimates) |
-| power on the workload, typical | none given | partition 69.4 mW, top 573.3 mW (estimates, see below) |
+| static IR drop, partition / top | 1 % / 2 % | partition 0.44 % (r31); top 1.26 % VDD, 1.39 % VSS (r30) (sign-off; estimates) |
+| power on the workload, typical | none given | partition 69.5 mW (r31), top 573.3 mW (r30) (estimates, see below) |
 | DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3 on the park buffers' supply pads (a `tool:` row; 983 on pads, 0 off, PASS) |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; top SIGNOFF OPEN, only drc open under its `tool:` row |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS** (r31); top SIGNOFF OPEN (r30), only drc open under its `tool:` row; the top of r31 not signed off |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -90,8 +97,10 @@ review table, two Murphi models of the tracker protocol, the full RTL
 self-checking testbench with its runs at both levels, mutants and coverage,
 constraints by level and mode, scan chains (four per partition, four at the
 top), the partition's budgets derived for the stage with no hold cell behind
-any input, **the partition through every stage to SIGNOFF PASS, with
-`--release` too (r30)**, BUFx2 port buffers at both levels, the top through
+any input, the park-buffer macro's delays and its setup and hold checks
+derated by 10 % in both partition modes and in flat timing, **the
+partition through every stage to SIGNOFF PASS with those checks, with
+`--release` too (r31)**, BUFx2 port buffers at both levels, the top through
 every stage to GDS with every sign-off check passing but its `tool:` drc
 row (r30: setup, hold, slew, clocks, power, IR, lvs and routing), every port
 group within its budget outside the partition in flat timing (the broadcast
@@ -100,21 +109,29 @@ the fast corner and in shift at both, the hand-off of the whole block
 (abstract, Liberty models, stand-alone constraints with the reference
 register written in, budget table, checksums and their check, with its bad
 case), the integration manual on r30's figures, and a picture of the real
-layout. The test command passed on a clean clone of commit `5f440ca`
-(28.1 minutes, beside the top's `--release` run), the last commit that
-changes the flow, and on a clean clone of `9009636` (19.1 minutes); the
-commits after it change the records and README only.
+layout. The test command passed on a clean clone of commit `cced915`
+(41.8 minutes, beside r31's top placement and the partition's sign-off),
+which holds the constraints of `029bb0f`; the commits after it change the
+records, README and `runs/signoff.csv` only.
 
 Open (every failing check has its row in `signoff/pending`):
 
-- **Flat timing**, func at the slow corner: setup -1.8 ps on 2 endpoints
+- **The top on r31's partition**: not signed off. r31's top was still in
+  its global route stage when this was written. Its first route needed 30
+  congestion iterations and 30 extra ones (40 min 42 s, r30 16 min 34 s)
+  and ended with 2 overflows, setup -205.6 ps with TNS -140.6 ns, hold
+  -92.7 ps and 474 slew violators (r30: 0 overflow after 18, -73.8 ps,
+  TNS -16.9 ns). The cause was not read. Flat timing, the flat clock
+  report and the hand-off were not run with the check derate, so their
+  figures (r30) rest on the partition without it.
+- **Flat timing** (r30), func at the slow corner: setup -1.8 ps on 2 endpoints
   (`cmd_data[78]` into `u_cmd.g_index[1]` and `[2].entry_beat[78]`). The
   path carries a 151 ps hold buffer from the global route stage's hold
   repair, and flat timing counts the port delay from the mean over both
   levels' registers, 11.0 ps later than the top's sign-off (+9.2 ps on the
   same path). Why the last eco step left that buffer at regular threshold
   was not read.
-- **Flat clock report**: skew across the hierarchy 116.6 ps at the slow
+- **Flat clock report** (r30): skew across the hierarchy 116.6 ps at the slow
   corner against 100 ps, from the top's own flops (477.7 to 594.4 ps). It
   passed in r28 (79.6 ps), before r29's change to the trees below the clock
   gates. An own probe of the top alone puts the latest at the mask registers
@@ -125,9 +142,10 @@ Open (every failing check has its row in `signoff/pending`):
   empty, so their supply pads show as 983 M4.W.3 markers; `make
   pad-markers` stands in and places every one on such a pad. The top's
   `--release` run gives `SIGNOFF FAIL tbl_top (not signed off): 29 passed; failed: drc`, on this row alone, as the release bars count an open row as a failure.
-- **Release 1.0 is not made.** The release run needed a second make after
-  the router fault in the top's global route stage and the flow fix that
-  followed (`5f440ca`), and flat timing and the clock report above fail.
+- **Release 1.0 is not made.** r30 needed a second make after the router
+  fault in the top's global route stage and the flow fix that followed
+  (`5f440ca`), r31's top has not been signed off, and flat timing and the
+  clock report above fail.
 - The top's global route stage depends on faults of the installed router
   in its incremental routes (GRT-0183 in r29, held by `TOP_GRT_HELD_NETS`;
   GRT-0228 in r30's first make, avoided by a setup repair without buffer
