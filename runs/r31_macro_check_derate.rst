@@ -213,11 +213,19 @@ After 10 iterations the report listed 20 gcells, each one track over
 to 298.7 um and y 112 to 152 um, and 3 at x 379.1 um; after 20 and 30
 iterations two were left, at (379.1, 162.5) and (298.1, 116.9) um, the
 second among ``bc_data`` and ``u_trk.ws_comp`` nets. r30's first route
-gave -73.8 ps with TNS -16.9 ns. Where the -205.6 ps path runs, and why the
-new views give a more congested placement, was not read: the stage was
-still in its repair when this record was written (design repair at 22:08),
-so the top's detailed route, eco, final stage, sign-off, flat timing, own
-checks and hand-off of r31 are not in this record.
+gave -73.8 ps with TNS -16.9 ns. The stage's design repair on the first
+route's wires then took 1,618 s (27 min). Its setup repair began at
+-226.0 ps with 2,605 endpoints failing, the worst at partition inputs::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -225.956 |   -81497.1 |  -130133.4 |   2605 | u_part7/ds_offset[1]
+      10* |       0 |       5 |        4 |      0 |     0 |    +0.0% | -181.135 |   -81368.6 |  -129713.8 |   2605 | u_part0/ws_comp[1]
+
+Why the new views give a more congested placement, and how much of the
+loss at the partition inputs comes from the views' setup arcs and how much
+from the first route's detours, was not read. The stage was still in its
+setup repair when this record was written, so the top's detailed route,
+eco, final stage, sign-off, flat timing, own checks and hand-off of r31 are
+not in this record.
 
 Not checked
 -----------
