@@ -220,10 +220,17 @@ route's wires then took 1,618 s (27 min). Its setup repair began at
        0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -225.956 |   -81497.1 |  -130133.4 |   2605 | u_part7/ds_offset[1]
       10* |       0 |       5 |        4 |      0 |     0 |    +0.0% | -181.135 |   -81368.6 |  -129713.8 |   2605 | u_part0/ws_comp[1]
 
+After 508 iterations (489 s; r30 400 iterations to -47.6 ps) the setup
+repair ended at -104.5 ps, TNS -74.2 ns on 1,836 endpoints, with 83
+buffers in and 824 cells resized (626 by threshold)::
+
+       final |       0 |     824 |       83 |      2 |     4 |    +0.0% | -104.471 |   -74193.3 |   -65746.6 |   1836 | u_part7/wv_fmt[5]
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
 Why the new views give a more congested placement, and how much of the
 loss at the partition inputs comes from the views' setup arcs and how much
 from the first route's detours, was not read. The stage was still in its
-setup repair when this record was written, so the top's detailed route,
+hold steps when this record was written, so the top's detailed route,
 eco, final stage, sign-off, flat timing, own checks and hand-off of r31 are
 not in this record.
 
