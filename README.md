@@ -111,8 +111,10 @@ register written in, budget table, checksums and their check, with its bad
 case), the integration manual on r30's figures, and a picture of the real
 layout. The test command passed on a clean clone of commit `cced915`
 (41.8 minutes, beside r31's top placement and the partition's sign-off),
-which holds the constraints of `029bb0f`; the commits after it change the
-records, README and `runs/signoff.csv` only.
+which holds the constraints of `029bb0f`, and on a clean clone of `b954b90`
+(33.9 minutes, beside r31's top global route stage), which holds r31's
+`runs/signoff.csv` and pending rows; the commits after it change the r31
+record and README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
