@@ -227,10 +227,42 @@ buffers in and 824 cells resized (626 by threshold)::
        final |       0 |     824 |       83 |      2 |     4 |    +0.0% | -104.471 |   -74193.3 |   -65746.6 |   1836 | u_part7/wv_fmt[5]
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
+The hold repair then took 2,438 s (41 min). After the repair's
+incremental route, which left one gcell over for the detailed route, the
+stage ended at 23:22::
+
+   [WARNING FLW-0985] incremental global route ended with overflow in 1 gcell(s), left to the detailed route
+   worst slack max -115.90
+   worst slack min 11.12
+   tns max -61006.47
+   slew violators 3, capacitance violators 0
+
+.. list-table:: End of the top's global route stage (budget views)
+   :header-rows: 1
+
+   * - figure
+     - r31
+     - r30
+   * - setup
+     - -115.9 ps
+     - -78.0 ps
+   * - TNS
+     - -61.0 ns
+     - -24.8 ns
+   * - hold
+     - +11.1 ps
+     - -0.9 ps
+   * - slew violators
+     - 3
+     - 0
+   * - overflow left to the detailed route
+     - 1 gcell
+     - 0
+
 Why the new views give a more congested placement, and how much of the
 loss at the partition inputs comes from the views' setup arcs and how much
-from the first route's detours, was not read. The stage was still in its
-hold steps when this record was written, so the top's detailed route,
+from the first route's detours, was not read. The top's detailed route had just
+begun when this record was written, so the top's detailed route,
 eco, final stage, sign-off, flat timing, own checks and hand-off of r31 are
 not in this record.
 

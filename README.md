@@ -118,13 +118,14 @@ record and README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
-- **The top on r31's partition**: not signed off. r31's top was still in
-  its global route stage when this was written. Its first route needed 30
+- **The top on r31's partition**: not signed off. r31's top had just
+  begun its detailed route when this was written. Its first route needed 30
   congestion iterations and 30 extra ones (40 min 42 s, r30 16 min 34 s)
   and ended with 2 overflows, setup -205.6 ps with TNS -140.6 ns, hold
   -92.7 ps and 474 slew violators (r30: 0 overflow after 18, -73.8 ps,
-  TNS -16.9 ns), and the stage's setup repair ended at -104.5 ps (r30
-  -47.6 ps). The cause was not read. Flat timing, the flat clock
+  TNS -16.9 ns), the stage's setup repair ended at -104.5 ps (r30
+  -47.6 ps), and the stage ended at -115.9 ps with TNS -61.0 ns and one
+  gcell over (r30 -78.0 ps, TNS -24.8 ns). The cause was not read. Flat timing, the flat clock
   report and the hand-off were not run with the check derate, so their
   figures (r30) rest on the partition without it.
 - **Flat timing** (r30), func at the slow corner: setup -1.8 ps on 2 endpoints
