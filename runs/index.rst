@@ -326,15 +326,15 @@ park-buffer macro. Placement runs use ideal clocks. Figures that involve the
      - 28,302 synthesized
      - 6,055.7 top cells
    * - r31
-     - release run from a clean checkout with the park-buffer macro's setup and hold checks derated by 10 %: the partition through every stage, SIGNOFF PASS with ``--record`` and with ``--release`` (the least hold margin at a macro pin +10.96 ps); the top's first global route left 2 overflows after 60 iterations with setup -205.6 ps, and the top had not reached its sign-off when recorded
+     - release run from a clean checkout with the park-buffer macro's setup and hold checks derated by 10 %: the partition through every stage, SIGNOFF PASS with ``--record`` and with ``--release`` (the least hold margin at a macro pin +10.96 ps); the first make was stopped with its machine in the top's final stage, and the second built both levels again (the partition's figures repeated); the top's first global route left 2 overflows after 60 iterations (-205.6 ps), its stage ended at -116.1 ps on the budget views, detailed route to 0 violations in 14 minutes at 14 threads, eco -33.5 ps on the budget views; whole sign-off run SIGNOFF FAIL tbl_top on slack (-16.2 ps, ``l1_req_ready`` into the clock-gating check of ``u_coal.u_icg_head``), electrical (4 pins, at most 340.5 ps) and clocks (port registers 54.3 ps off the mean), drc open under its tool row; flat timing FAIL only in func slow (-7.0 ps on 1 endpoint; every budget met, broadcast 424.7 ps of 450); flat clock report FAIL (622.8 ps, skew 135.5 ps)
      - ``029bb0f``
-     - +10.1 (partition)
-     - 0
-     - +7.4 (partition)
+     - +10.1 (partition), -16.2 (top)
+     - 0 (partition), -16.2 (top)
+     - +7.4 (partition), +0.5 (top)
      - 2 (top, first route, 60 iterations)
-     - router 0 (partition)
-     - 29,858 synthesized (partition)
-     - 5,442.3 partition cells
+     - router 0; 983 M4.W.3 (top)
+     - 29,858 / 28,302 synthesized
+     - 5,442.3 partition cells, 6,033.6 top cells
 
 The top's cell count and area in r01 include the eight partitions as
 instances, and its area counts their abstracts. r04 and r07 count the top's own

@@ -9,78 +9,85 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as eight copies of one four-lane
 partition (`tbl_part`, 64 two-port `fakeregfile_64x64` park-buffer macros in
 all) around a shared top (`tbl_top`).
 
-<img src="runs/pictures/tbl_top_r30_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
+<img src="runs/pictures/tbl_top_r31_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
 
-The picture is the assembled GDS of run r30, the release run (flow of commit
-`5f440ca`), drawn by `make gds-picture`: signal wires on M2 to M7 by colour,
-the supply grid in grey and the eight partition copies outlined. The
-park-buffer macros have no layout and show as empty slots.
+The picture is the assembled GDS of run r31, the release run (flow of
+commit `029bb0f`), drawn by `make gds-picture`: signal wires on M2 to M7 by
+colour, the supply grid in grey and the eight partition copies outlined.
+The park-buffer macros have no layout and show as empty slots.
 
 ## Status
 
 The design is **not signed off as a whole**, and release 1.0 is **not
-made**. The partition's figures come from r31 (record
-`runs/r31_macro_check_derate.rst`), a release run from a clean clone of
-commit `029bb0f` with an empty build folder. Its constraints derate the
-park-buffer macro's setup and hold checks by 10 % as well as its delays,
-which no earlier run did. The top of r31 had not reached its sign-off when
-this was written: its first global route needed 60 congestion iterations
-and ended with 2 overflows and setup at -205.6 ps (r30 -73.8 ps). The top's
-and the flat figures below therefore still come from r30 (record
-`runs/r30_release.rst`, flow of `5f440ca`), whose partition had the
-macro's checks at their typical values. Release 1.0 waits for one
-uninterrupted run with the present constraints, and for flat timing and
-the flat clock report to pass.
+made**. Every figure below comes from r31 (record
+`runs/r31_macro_check_derate.rst`), a release run of both levels from a
+clean clone with an empty build folder: the flow and constraints of commit
+`029bb0f`, built in its second make from a clean clone of `81f1eeb`, which
+differs from it in documents and run records only. Its constraints derate
+the park-buffer macro's setup and hold checks by 10 % as well as its
+delays. The partition signs off; the top, flat timing and the flat clock
+report fail.
 
-- **Partition (r31)**: **SIGNOFF PASS tbl_part**, both in the run with
-  `--record` (28 checks) and with `--release` (29 checks): setup +10.1 ps
-  at the slow corner, hold +7.4 ps at the fast corner, IR drop 0.44 %.
-  Every park-buffer input pin meets the 10 % larger checks; the least hold
-  margin is +10.96 ps at `u_lane3.u_park_hi.u_ram/wdata_in[56]` (55.00 ps
-  hold time, 50.00 ps before the change).
-- **Top (r30)**: **SIGNOFF OPEN tbl_top** in the run with `--record`: 28 checks pass, and only drc is open, under its `tool:` row. Setup +9.2 ps at the slow corner
-  (`cmd_data[78]` into `u_cmd.g_index[1].entry_beat[78]`), hold +4.1 ps
-  at the fast corner, every pin within its slew limit (r28 had one pin
-  over), and lvs, routing, power (573.3 mW) and IR drop pass. Drc finds 983 markers of M4.W.3 in the 314 windows that its deck ran on, on the park buffers' supply pads, which the top's check draws without the macro's pins; `make pad-markers` stands in (983 on pads, 0 off, PASS).
-- **Flat timing (r30)** of both levels' final netlists with every copy's
-  parasitics: setup and hold pass in func at the fast corner and in shift at
-  both, and every port group is within its budget outside the partition
-  (broadcast 386.5 ps of 450, r28 477.9 ps). func at the slow corner
-  **FAILs** on setup by 1.8 ps at 2 endpoints, `cmd_data[78]` into
-  `u_cmd.g_index[1]` and `[2].entry_beat[78]`. The path carries a 151 ps
-  hold buffer (HB4xp67) that the global route stage's hold repair put on
-  the port's stem, ahead of the input buffer that feeds the bit's registers
-  under the three entry gates, and flat timing counts the port delay from
-  the mean over both levels' registers, 11.0 ps later than the mean at the
-  top's registers that the top's sign-off uses (+9.2 ps on the same path).
-- **Flat clock report (r30)**: **FAIL** on skew. Every flop and park-buffer clock pin of both levels is within 600 ps of the `clk` pin (at most 594.4 ps), but the skew across the hierarchy is 116.6 ps at the slow corner against 100 ps (94.4 ps fast; r28 79.6 ps). The spread is the top's own flops (477.7 to 594.4 ps); inside each partition copy the flops span 56.2 ps.
-- **Hand-off** (`make handoff RUN=r30`, not yet rebuilt on r31): the check passed on all 19 views;
+- **Partition**: **SIGNOFF PASS tbl_part**, both in the run with
+  `--record` and with `--release` (29 checks): setup +10.1 ps at the slow
+  corner, hold +7.4 ps at the fast corner, IR drop 0.44 %. Every
+  park-buffer input pin meets the 10 % larger checks; the least hold margin
+  is +10.96 ps at `u_lane3.u_park_hi.u_ram/wdata_in[56]` (55.00 ps hold
+  time, 50.00 ps before the change).
+- **Top**: **SIGNOFF FAIL tbl_top** in the run with `--record`: 25 checks
+  pass; slack, electrical and clocks fail, and drc is open under its
+  `tool:` row. Setup is -16.2 ps at the slow corner on one endpoint, the
+  clock-gating check of `u_coal.u_icg_head` from the input port
+  `l1_req_ready` (+90.6 ps typical, +149.8 ps fast). Hold passes (+0.5 ps
+  fast). Four pins are over the 320 ps slew limit at the slow corner (at
+  most 340.5 ps, `wire17607/A`), and port registers lie up to 54.3 ps off
+  their mean clock arrival against 47.15 ps (`u_trk.wb_s_dest[6]`, slow).
+  Lvs, routing, power (573.6 mW) and IR drop (1.26 % VDD, 1.39 % VSS) pass.
+  Drc finds 983 M4.W.3 markers on the park buffers' supply pads, which the
+  top's check draws without the macro's pins; `make pad-markers` stands in.
+  With `--release`: `SIGNOFF FAIL tbl_top (not signed off): 26 passed;
+  failed: drc, slack, clocks, electrical`. r30, on the partition without
+  the check derate, had only the drc row open (setup +9.2 ps).
+- **Flat timing** of both levels' final netlists with every copy's
+  parasitics: func at the slow corner **FAILs** on setup by 7.0 ps at one
+  endpoint, the same path as the top's miss (the port delay counts there
+  from the mean over both levels' registers). Setup and hold pass in func
+  at the fast corner and in shift at both. Every port group is within its
+  budget outside the partition (broadcast 424.7 ps of 450, writeback
+  490.3 ps of 500).
+- **Flat clock report**: **FAIL**. The top's flops reach 622.8 ps from the
+  `clk` pin at the slow corner and the flops and park-buffer clock pins of
+  `u_part2` and `u_part6` 610.0 and 616.2 ps, against 600 ps; the skew
+  across the hierarchy is 135.5 ps slow and 110.4 ps fast against 100 ps.
+  `u_part2` and `u_part6` take their clock about 51 ps after `u_part0`
+  (r30 about 9 ps), and the top's own flops span 496.3 to 622.8 ps.
+- **Hand-off** (`make handoff RUN=r31`): the check passed on all 19 views;
   the stand-alone constraints repeat the sign-off's slacks to 0.00 ps with
   the corner's reference register.
 
 Every open failure has a row in `signoff/pending`.
 
-| target (requirements) | limit | measured (partition r31, flow of `029bb0f`; top and flat r30, flow of `5f440ca`) |
+| target (requirements) | limit | measured (r31, flow of `029bb0f`) |
 |---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +10.1 ps (r31 sign-off); top +9.2 ps (r30 sign-off); flat timing -1.8 ps on 2 endpoints (r30, open) |
-| hold | 0 ps | partition +7.4 ps at the fast corner (r31 sign-off); top +4.1 ps at the fast corner (r30 sign-off); flat timing +4.1 ps fast (func), +7.0 ps (shift), +15.6 ps slow (r30) |
-| hold at the park-buffer pins, check +10 % | 0 ps | +10.96 ps (r31, own probe, func fast; 55.00 ps hold time) |
-| port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 386.5, descriptors 384.4, formats 408.6, writeback select 386.5, reset 267.5, writeback 469.5 ps |
+| core clock, setup at the slow corner | 0 ps | partition +10.1 ps (sign-off); top **-16.2 ps** on 1 endpoint (sign-off, open); flat timing **-7.0 ps** on 1 endpoint (open) |
+| hold | 0 ps | partition +7.4 ps at the fast corner (sign-off); top +0.5 ps at the fast corner (sign-off); flat timing +1.8 ps fast (func), +4.4 ps fast (shift), +2.4 ps slow (func) |
+| hold at the park-buffer pins, check +10 % | 0 ps | +10.96 ps (own probe, func fast; 55.00 ps hold time) |
+| port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 424.7, descriptors 397.9, formats 393.5, writeback select 420.6, reset 246.6, writeback 490.3 ps |
 | sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) |
 | sustained stream latency | 15 (specification, with the same L1 round trip for every request) | 13 in the workload run (`bench_stream_latency`), 15 in the worst of four phases (`bench_phase_latency`) |
 | cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass |
-| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow, r30): top flops 477.7 to 594.4 ps, partition flops 502.3 to 569.8 ps, park-buffer clock pins up to 581.4 ps (within 600 ps); partition alone (r31) 260.9 to 331.9 ps |
-| skew across the hierarchy | 100 ps | 116.6 ps slow, 94.4 ps fast (own report, both levels, extracted, r30; **FAIL**, r28 79.6 ps); partition alone 77.3 ps slow (r31) |
-| hold buffers | under 10 % of cell area | partition 1.82 % (r31), top 2.50 % (r30, 1,895 cells, the pin hold cells counted) |
-| SLVT cells | 35 % | partition 0 %, top 0.68 % (260 cells, own check) |
+| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 496.3 to **622.8 ps**, partition flops 487.4 to **610.0 ps**, park-buffer clock pins up to **616.2 ps** (open); partition alone 260.9 to 331.9 ps |
+| skew across the hierarchy | 100 ps | **135.5 ps** slow, **110.4 ps** fast (own report, both levels, extracted; open); partition alone 77.3 ps slow |
+| hold buffers | under 10 % of cell area | partition 1.82 %, top 1.99 % (1,343 cells) |
+| SLVT cells | 35 % | partition 0 %, top 2.57 % (972 cells, own check) |
 | partition utilization | 52 % at the start | 50.5 % at the start, 55.7 % routed |
 | outline (goal) | 13,748 / 152,905 um2 | 13,747 / 152,905 um2 (128.25 x 107.19, 553.0 x 276.5 um) |
 | channels between partitions | 12 um | 10 um (r07) |
-| static IR drop, partition / top | 1 % / 2 % | partition 0.44 % (r31); top 1.26 % VDD, 1.39 % VSS (r30) (sign-off; estimates) |
-| power on the workload, typical | none given | partition 69.5 mW (r31), top 573.3 mW (r30) (estimates, see below) |
-| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3 on the park buffers' supply pads (a `tool:` row; 983 on pads, 0 off, PASS) |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS** (r31); top SIGNOFF OPEN (r30), only drc open under its `tool:` row; the top of r31 not signed off |
+| static IR drop, partition / top | 1 % / 2 % | partition 0.44 %; top 1.26 % VDD, 1.39 % VSS (sign-off; estimates) |
+| power on the workload, typical | none given | partition 69.5 mW, top 573.6 mW (estimates, see below) |
+| DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3 on the park buffers' supply pads (a `tool:` row; `make pad-markers`: 983 on pads, 0 off, PASS) |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; top **SIGNOFF FAIL** (slack, electrical, clocks; drc open under its `tool:` row) |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -101,62 +108,70 @@ any input, the park-buffer macro's delays and its setup and hold checks
 derated by 10 % in both partition modes and in flat timing, **the
 partition through every stage to SIGNOFF PASS with those checks, with
 `--release` too (r31)**, BUFx2 port buffers at both levels, the top through
-every stage to GDS with every sign-off check passing but its `tool:` drc
-row (r30: setup, hold, slew, clocks, power, IR, lvs and routing), every port
-group within its budget outside the partition in flat timing (the broadcast
-group at 386.5 ps of 450, which r28 missed), flat timing passing in func at
-the fast corner and in shift at both, the hand-off of the whole block
-(abstract, Liberty models, stand-alone constraints with the reference
-register written in, budget table, checksums and their check, with its bad
-case), the integration manual on r30's figures, and a picture of the real
-layout. The test command passed on a clean clone of commit `cced915`
-(41.8 minutes, beside r31's top placement and the partition's sign-off),
-which holds the constraints of `029bb0f`, and on a clean clone of `b954b90`
-(33.9 minutes, beside r31's top global route stage), which holds r31's
-`runs/signoff.csv` and pending rows; the commits after it change the r31
-record and README only.
+every stage to GDS on that partition with its whole sign-off, flat timing
+in every mode at both corners, the own checks and the hand-off (r31), every
+port group within its budget outside the partition in flat timing, flat
+timing passing in func at the fast corner and in shift at both, the
+hand-off of the whole block (abstract, Liberty models, stand-alone
+constraints with the reference register written in, budget table,
+checksums and their check, with its bad case), the integration manual on
+r31's figures, and a picture of the real layout. The test command passed on
+clean clones of `81f1eeb` (19.5 minutes) and `52ccfea` (30.0 minutes,
+beside the top's `--release` run), which holds r31's pending rows and
+`runs/signoff.csv`; the commits after it change the r31 record, the
+README, the integration manual, the run index and the pending rows' text.
 
 Open (every failing check has its row in `signoff/pending`):
 
-- **The top on r31's partition**: not signed off. r31's top had just
-  begun its detailed route when this was written. Its first route needed 30
-  congestion iterations and 30 extra ones (40 min 42 s, r30 16 min 34 s)
-  and ended with 2 overflows, setup -205.6 ps with TNS -140.6 ns, hold
-  -92.7 ps and 474 slew violators (r30: 0 overflow after 18, -73.8 ps,
-  TNS -16.9 ns), the stage's setup repair ended at -104.5 ps (r30
-  -47.6 ps), and the stage ended at -115.9 ps with TNS -61.0 ns and one
-  gcell over (r30 -78.0 ps, TNS -24.8 ns). The cause was not read. Flat timing, the flat clock
-  report and the hand-off were not run with the check derate, so their
-  figures (r30) rest on the partition without it.
-- **Flat timing** (r30), func at the slow corner: setup -1.8 ps on 2 endpoints
-  (`cmd_data[78]` into `u_cmd.g_index[1]` and `[2].entry_beat[78]`). The
-  path carries a 151 ps hold buffer from the global route stage's hold
-  repair, and flat timing counts the port delay from the mean over both
-  levels' registers, 11.0 ps later than the top's sign-off (+9.2 ps on the
-  same path). Why the last eco step left that buffer at regular threshold
-  was not read.
-- **Flat clock report** (r30): skew across the hierarchy 116.6 ps at the slow
-  corner against 100 ps, from the top's own flops (477.7 to 594.4 ps). It
-  passed in r28 (79.6 ps), before r29's change to the trees below the clock
-  gates. An own probe of the top alone puts the latest at the mask registers
-  of one tracker entry (`u_trk.g_entry[29]`, about 551 ps midway between
-  early and late) and the earliest in the coalescer (about 448 ps); why
-  that entry's gated tree is late was not read.
+- **Top setup** (r31): -16.2 ps at the slow corner on the clock-gating
+  check of `u_coal.u_icg_head.u_cell` from the input port `l1_req_ready`
+  (flat timing -7.0 ps on the same path). The port's stem runs through
+  three buffers with 86 ps of wire delay, and the gate takes its clock
+  305.7 ps after `clk`, 249 ps before the port's reference register. Every
+  cell on the path is already SLVT, so the eco's threshold swaps cannot
+  close it; cells must be moved or added, which the top's eco does not
+  do. r30 had +9.2 ps.
+- **Top slew** (r31): four pins over 320 ps at the slow corner,
+  `wire17607/A` 340.5 ps, `wire17505/A` 328.9, `u_trk.bc_data[217]/D`
+  328.1 and `u_trk.g_entry[15].slot[2]/SI` 324.1 ps. The top's eco makes
+  threshold swaps only. r30 passed.
+- **Top port registers** (r31): up to 54.3 ps off their mean clock arrival
+  at the slow corner against 47.15 ps (`u_trk.wb_s_dest[6]`, 42 of 1,143
+  over; 44.9 ps typical and 39.8 ps fast pass). r30 passed with 39.0 ps.
+  The cause was not read.
+- **Flat clock report** (r31): insertion up to 622.8 ps at the top's flops
+  and 616.2 ps at the park-buffer clock pins of `u_part2` and `u_part6`,
+  against 600 ps; skew across the hierarchy 135.5 ps slow and 110.4 ps
+  fast against 100 ps. Inside each copy the flops span 71.0 ps (slow);
+  `u_part2` and `u_part6` take their clock about 51 ps after `u_part0`
+  (r30 about 9 ps), and the top's own flops span 126.5 ps. An own probe
+  puts the delay in the east half of the H-tree (its buffers at the
+  partition pins switch 27 to 46 ps after the west half's); why that half
+  is slower was not read.
+- **The top's global route on r31's partition views** is more congested
+  than on r30's: its first route left 2 overflows after 60 congestion
+  iterations with setup -205.6 ps (r30 0 after 18, -73.8 ps), and its
+  stage ended at -116.1 ps on the budget views (r30 -78.0 ps). The
+  partition's pins are placed by its own flow, so their order changes with
+  its layout; how much of the loss comes from that was not read.
 - **Top drc** (`tool:` row): the top's sign-off draws the park buffers
   empty, so their supply pads show as 983 M4.W.3 markers; `make
-  pad-markers` stands in and places every one on such a pad. The top's
-  `--release` run gives `SIGNOFF FAIL tbl_top (not signed off): 29 passed; failed: drc`, on this row alone, as the release bars count an open row as a failure.
-- **Release 1.0 is not made.** r30 needed a second make after the router
-  fault in the top's global route stage and the flow fix that followed
-  (`5f440ca`), r31's top has not been signed off, and flat timing and the
-  clock report above fail.
+  pad-markers` stands in and places every one on such a pad. The
+  release bars count an open row as a failure.
+- **Release 1.0 is not made.** The top fails its sign-off (above), and
+  flat timing and the flat clock report fail.
 - The top's global route stage depends on faults of the installed router
   in its incremental routes (GRT-0183 in r29, held by `TOP_GRT_HELD_NETS`;
   GRT-0228 in r30's first make, avoided by a setup repair without buffer
   removal). Neither workaround is known to hold for another netlist.
+- The top's stages did not repeat to the bit between r31's two makes on
+  the same views and thread counts: the global route stage ended at
+  -115.9 ps (TNS -61.0 ns) in the first and -116.1 ps (TNS -60.9 ns) in
+  the second. The first route gave the same figures; where the two parted
+  was not read.
 - The partition's fast view passes hold at its inputs by about 14 ps more
   than flat timing finds (runs/r27); the top holds every partition input pin
-  to 45 ps of hold on the views for it, and flat hold passes (+4.1 ps).
+  to 45 ps of hold on the views for it, and flat hold passes (+1.8 ps).
 
 ## Use
 
