@@ -461,6 +461,14 @@ read further.
 .. image:: pictures/tbl_top_r31_gds.png
    :width: 420
 
+The assembled GDS above (``make gds-picture``) and the top's final database
+below (``make picture``: partitions blue, flops red, logic green, buffers
+yellow, clock buffers cyan, clock gates magenta). The top's own cells sit in
+the spine, densest from x of about 270 to 400 um around the tracker.
+
+.. image:: pictures/tbl_top_r31_final.png
+   :width: 420
+
 Flat timing
 -----------
 
