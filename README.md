@@ -116,10 +116,10 @@ hand-off of the whole block (abstract, Liberty models, stand-alone
 constraints with the reference register written in, budget table,
 checksums and their check, with its bad case), the integration manual on
 r31's figures, and a picture of the real layout. The test command passed on
-clean clones of `81f1eeb` (19.5 minutes) and `52ccfea` (30.0 minutes,
-beside the top's `--release` run), which holds r31's pending rows and
-`runs/signoff.csv`; the commits after it change the r31 record, the
-README, the integration manual, the run index and the pending rows' text.
+clean clones of `81f1eeb` (19.5 minutes), `52ccfea` (30.0 minutes,
+beside the top's `--release` run) and `1d7fa51` (22.1 minutes), which
+holds r31's pending rows, `runs/signoff.csv`, record and documents; the
+commits after it change the r31 record and this README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
