@@ -41,8 +41,11 @@ eco_steps = run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_S
 final_steps = do-finish do-gds
 # the top's eco ends with threshold swaps to SLVT; only that step and the top's final stage read the SLVT
 # layout and libraries (TOP_LATE_VT, flow/tbl_top/config.mk)
+# Between the two, the top's clock-gate lift and slew repair add cells and route every signal net again
+# (flow/scripts/top_eco_lift.tcl), on the threads of the top's route.
 tbl_top_eco_steps = $(eco_steps) && \
-  $(call orfs,tbl_top,$(cores_eco)) TOP_LATE_VT=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
+  $(call orfs,tbl_top,$(tbl_top_cores_eco)) run RUN_SCRIPT=$(CURDIR)/flow/scripts/top_eco_lift.tcl RUN_LOG_NAME_STEM=5_4_eco_lift && \
+  $(call orfs,tbl_top,$(tbl_top_cores_eco)) TOP_LATE_VT=1 run RUN_SCRIPT=$(CURDIR)/flow/scripts/eco_vt.tcl RUN_LOG_NAME_STEM=5_4_eco_vt
 tbl_top_final_steps = TOP_LATE_VT=1 $(final_steps)
 
 synth_output = 1_2_yosys.v
@@ -66,6 +69,8 @@ previous_final = eco
 cores_route = $(ROUTE_CORES)
 cores_eco = $(ROUTE_CORES)
 tbl_top_cores_route = $(TOP_ROUTE_CORES)
+# the top's eco routes every signal net again (flow/scripts/top_eco_lift.tcl)
+tbl_top_cores_eco = $(TOP_ROUTE_CORES)
 
 .PHONY: all ci clean-stamps check-floorplan-bad FORCE $(foreach l,$(LEVELS),$(foreach s,$(STAGES) views,$(l)-$(s)))
 

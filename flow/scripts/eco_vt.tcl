@@ -357,6 +357,138 @@ if {[env_var_exists_and_non_empty ECO_VT_GATES]} {
   }
 }
 
+# port registers: with ECO_PORT_SKEW_TARGET (ps), the clock buffers of each port register whose clock comes
+# later than that after the mean of all registers of ECO_PORT_SKEW_CLOCK (at the slow corner, midway between
+# early and late, as the constraints' port budgets take it) step one threshold faster, the one nearest the
+# register first, one a register and pass. A step is kept only where no data pin of the registers below the
+# buffer loses setup slack under 0 ps or hold slack under ECO_HOLD_MARGIN that it had before. Port registers
+# are the ends of the paths from the data inputs (not the clocks, nor the inputs of ECO_PORT_SKEW_SKIP,
+# whose recovery checks reach nearly every register) and the starts of the paths to the outputs. In r31 the
+# tracker's writeback registers came 54.3 ps after the mean at the slow corner, against 47.15 ps (5 % of
+# the period), behind two leaf buffers of the top flops' tree at the east end of the spine.
+set skew_steps 0
+if {[env_var_exists_and_non_empty ECO_PORT_SKEW_TARGET]} {
+  set skew_clock $::env(ECO_PORT_SKEW_CLOCK)
+  set target [expr {$::env(ECO_PORT_SKEW_TARGET) * 1e-12}]
+  set sources {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      dict set sources [get_full_name $source] 1
+    }
+  }
+  set inputs {}
+  foreach port [get_ports *] {
+    set name [get_full_name $port]
+    if {[get_property $port direction] ne "input" || [dict exists $sources $name]} {
+      continue
+    }
+    set skip 0
+    foreach pattern $::env(ECO_PORT_SKEW_SKIP) {
+      if {[string match $pattern $name]} {
+        set skip 1
+      }
+    }
+    if {!$skip} {
+      lappend inputs $port
+    }
+  }
+  set port_registers {}
+  foreach end [find_timing_paths -from $inputs -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set inst [get_cells -quiet -of_objects [get_property $end endpoint]]
+    if {$inst ne ""} {
+      dict set port_registers [get_full_name $inst] 1
+    }
+  }
+  foreach end [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 100000 -unique_paths_to_endpoint] {
+    set inst [get_cells -quiet -of_objects [get_property $end startpoint]]
+    if {$inst ne ""} {
+      dict set port_registers [get_full_name $inst] 1
+    }
+  }
+  set tried {}
+  for {set pass 0} {$pass < 6} {incr pass} {
+    set latencies [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $skew_clock]
+    set sum 0.0
+    set late {}
+    dict for {pin corners} $latencies {
+      set sum [expr {$sum + [dict get $corners slow]}]
+    }
+    set mean [expr {$sum / [dict size $latencies]}]
+    set worst 0.0
+    set earliest 0.0
+    dict for {pin corners} $latencies {
+      set offset [expr {[dict get $corners slow] - $mean}]
+      set inst [sta::get_full_name [$pin instance]]
+      if {[dict exists $port_registers $inst]} {
+        set worst [expr {max($worst, $offset)}]
+        set earliest [expr {min($earliest, $offset)}]
+        if {$offset > $target} {
+          lappend late [list $inst [sta::get_full_name $pin]]
+        }
+      }
+    }
+    utl::info FLW 960 [format "eco_vt port pass %d: %d of %d port registers over %.1f ps after the mean of %s (%.1f ps), from %.1f to %.1f ps off it" \
+      $pass [llength $late] [dict size $port_registers] [expr {$target * 1e12}] $skew_clock [expr {$mean * 1e12}] \
+      [expr {$earliest * 1e12}] [expr {$worst * 1e12}]]
+    # the buffer nearest each late register that can still step and was not tried
+    set chosen {}
+    foreach entry $late {
+      set pin [get_pins [lindex $entry 1]]
+      for {set depth 0} {$depth < 6} {incr depth} {
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        if {$driver eq ""} {
+          break
+        }
+        set inst [get_cells -of_objects $driver]
+        if {![string match BUF* [get_property $inst ref_name]]} {
+          break
+        }
+        set name [get_full_name $inst]
+        set next [faster $inst]
+        if {$next ne "" && ![dict exists $tried $name] && [variant $inst $next] ne ""} {
+          dict set chosen $name [variant $inst $next]
+          break
+        }
+        set pin [get_pins -of_objects $inst -filter "direction==input"]
+      }
+    }
+    if {![dict size $chosen]} {
+      break
+    }
+    set kept 0
+    dict for {name target_cell} $chosen {
+      dict set tried $name 1
+      set inst [get_cells $name]
+      set original [get_property $inst ref_name]
+      set below [gated_registers [[[sta::sta_to_db_inst $inst] findITerm Y] getNet]]
+      set before [data_slacks $below]
+      swap $inst $target_cell
+      sta::arrivals_invalid
+      set keep 1
+      dict for {data slacks} [data_slacks $below] {
+        lassign [dict get $before $data] setup_before hold_before
+        lassign $slacks setup hold
+        if {[string is double -strict $setup] && [string is double -strict $setup_before] &&
+            $setup < 0 && $setup < $setup_before} {
+          set keep 0
+        }
+        if {[string is double -strict $hold] && [string is double -strict $hold_before] &&
+            $hold < $hold_margin && $hold < $hold_before} {
+          set keep 0
+        }
+      }
+      if {$keep} {
+        incr kept
+        utl::info FLW 960 "eco_vt port: $name $original to $target_cell, [llength $below] registers below"
+      } else {
+        swap $inst $original
+        sta::arrivals_invalid
+      }
+    }
+    incr skew_steps $kept
+  }
+}
+
 # slew: input pins within the margin of their own limit, by their net's driver
 # Each pin's limit is read from the slew report, since the partition's view puts a tighter limit on its
 # inputs than the flow constraints' 320 ps on every other pin.
@@ -442,8 +574,8 @@ foreach inst [$block getInsts] {
     incr slvt
   }
 }
-utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d clock gates, %d drivers for slew; %d SLVT cells; %d choices held back for hold at partition inputs" \
-  $to_regular $faster_cells $gates_faster $stepped $slvt $kept_for_pins]
+utl::info FLW 965 [format "eco_vt: %d registers to regular threshold for hold, %d cells one threshold faster for setup, %d clock gates, %d clock buffers for port registers, %d drivers for slew; %d SLVT cells; %d choices held back for hold at partition inputs" \
+  $to_regular $faster_cells $gates_faster $skew_steps $stepped $slvt $kept_for_pins]
 report_worst_slack -max
 report_worst_slack -min
 report_tns

@@ -169,7 +169,8 @@ export POST_FILLCELL_TCL = $(FLOW_SCRIPTS)/connect_supplies.tcl
 
 # eco
 # slew, capacitance, setup and hold repaired on the routed block against its extracted wires
-export ECO_SCRIPTS = $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/eco_vt.tcl
+export ECO_SCRIPTS = $(FLOW_SCRIPTS)/eco_extract.tcl $(FLOW_SCRIPTS)/eco.tcl $(FLOW_SCRIPTS)/top_eco_lift.tcl \
+  $(FLOW_SCRIPTS)/eco_vt.tcl
 export ECO_SLEW_MARGIN = 10
 # the top's setup misses come from gate enables and the tracker's deep logic, which no eco closes; threshold
 # swaps, which keep every wire, take what they can to 0 ps, and no other setup move is made (a margin of
@@ -179,9 +180,17 @@ export ECO_SETUP_MARGIN = 0
 export ECO_SETUP_REST_MARGIN = -1000
 export ECO_HOLD_MARGIN = 8
 export ECO_HOLD_SETUP_MARGIN = 0
-# no cell added or resized: at the top a detailed route in the eco is a second full route (about 80
-# minutes, r16) whose convergence over the standing wires is not known; what the swaps leave is listed
+# eco.tcl adds no cell and resizes none here; the cells of the clock-gate lift and of the slew repair
+# come in the step after it, which routes every signal net again (flow/scripts/top_eco_lift.tcl)
 export ECO_SWAPS_ONLY = 1
+# l1_req_ready reaches u_coal.u_icg_head's enable from the east edge, over 300 um of wire on M6 and M7
+# with every cell SLVT (r31: -16.2 ps at the slow corner). The gate's clock came 249 ps before the port
+# reference, with two of the tree's delay buffers on each of its four branches. The lift moves that delay
+# in front of the gate: on r31's database, with the wires of its own extraction, three BUFx2 gave the enable
+# +35.0 ps and the l1_req_data outputs below the gate +20.4 ps (+31.8 before), where two BUFx8 gave +26.4
+# and +32.8 but left those registers 49 ps before the mean (flow/scripts/top_eco_lift.tcl)
+export ECO_GATE_LIFT = u_coal.u_icg_head.u_cell
+export ECO_GATE_LIFT_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
 # as in the partition: hold first by threshold swaps, which keep every wire, buffers only where hold is
 # still negative, slew and capacitance only where a limit is broken
 export ECO_HOLD_BY_VT = 1
@@ -201,6 +210,15 @@ export ECO_FAST_VT_PIN_HOLD = 45
 # gated clock), kept only where every register below it keeps the setup and hold margins (r27: l1_req_ready
 # into u_coal.u_icg_head at -3.1 ps, every data cell of the path SLVT already)
 export ECO_VT_GATES = 1
+# port registers later than this (ps) after the mean clock arrival step their clock buffers one threshold
+# faster (flow/scripts/eco_vt.tcl), for the 5 % of the period that the specification allows (47.15 ps):
+# in r31 the tracker's writeback registers came 54.3 ps after the mean at the slow corner, and on r31's
+# database eight leaf buffers of theirs and of u_trk.port_tag at SLVT gave 39.4 ps at the latest. The
+# target keeps 5 ps of the limit for the difference between this flow's extraction and the sign-off's.
+export ECO_PORT_SKEW_CLOCK = clk
+export ECO_PORT_SKEW_TARGET = 42
+# the resets and the scan inputs, which are no data ports in the function mode
+export ECO_PORT_SKEW_SKIP = rst_n presetn scan_en scan_in*
 export TOP_LATE_VT_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export TOP_LATE_VT_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 ifneq ($(TOP_LATE_VT),)
