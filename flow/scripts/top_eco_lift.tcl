@@ -110,7 +110,9 @@ proc lift_gate {name cells} {
     set inst [odb::dbInst_create $block $master "eco_lift_${k}_$name"]
     $inst setLocation {*}$location
     $inst setPlacementStatus PLACED
-    set net [odb::dbNet_create $block "eco_lift_${k}_$name"]
+    # the net's name differs from the cell's: a netlist cannot hold both under one name (r32's
+    # netlist failed to read in the sign-off's gate-level simulation)
+    set net [odb::dbNet_create $block "eco_lift_net_${k}_$name"]
     $net setSigType CLOCK
     [$inst findITerm A] connect $source
     [$inst findITerm Y] connect $net
