@@ -18,6 +18,31 @@ The park-buffer macros have no layout and show as empty slots.
 
 ## Status
 
+**Latest, r32 (not a release run).** Commit `c3e4ef4` adds a top-only eco
+step (`flow/scripts/top_eco_lift.tcl`) and a port-register pass to
+`flow/scripts/eco_vt.tcl`; r32 ran the top's eco and final stages with them
+on r31's routed top, then `signoff run signoff/tbl_top.toml --record` and
+flat timing. The lift takes the eight single-load delay buffers of the
+top's tree from below the clock gate `u_coal.u_icg_head` and puts three
+BUFx2 in front of it; the eco then repairs slew, routes every signal net
+again from the guides (0 violations, 14 minutes) and steps four leaf clock
+buffers of late port registers to SLVT. Sign-off of r32: setup **passes**
+at every corner (+9.0 ps slow, `cmd_data[3]`; the gate's enable +16.7 ps
+slow, -16.2 ps in r31), hold +5.1 ps fast, and the clocks check
+**passes** (port registers within 47.15 ps of the mean). Still failing:
+slew at 3 pins (339.5 ps at most), and parasitics and gate-level
+simulation, because the eco gave the lift's three nets the names of their
+cells. The names are fixed in commit `78407f9`, which has not been run; the
+r32 timing figures rest on those three nets without parasitics and are
+therefore not final. Flat timing of r32 misses setup by 0.4 ps at
+`l1_req_data[9]` (a register below the lifted gate). The flat clock report
+and the own checks were not run on r32. `runs/signoff.csv` holds r32's
+top figures (with no power figure: the power and IR checks could not read
+the netlist either); record `runs/r32_top_gate_lift.rst`. The figures below
+are r31's.
+
+### r31, the last release run
+
 The design is **not signed off as a whole**, and release 1.0 is **not
 made**. Every figure below comes from r31 (record
 `runs/r31_macro_check_derate.rst`), a release run of both levels from a
@@ -123,22 +148,22 @@ commits after it change the r31 record and this README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
-- **Top setup** (r31): -16.2 ps at the slow corner on the clock-gating
-  check of `u_coal.u_icg_head.u_cell` from the input port `l1_req_ready`
-  (flat timing -7.0 ps on the same path). The port's stem runs through
-  three buffers with 86 ps of wire delay, and the gate takes its clock
-  305.7 ps after `clk`, 249 ps before the port's reference register. Every
-  cell on the path is already SLVT, so the eco's threshold swaps cannot
-  close it; cells must be moved or added, which the top's eco does not
-  do. r30 had +9.2 ps.
-- **Top slew** (r31): four pins over 320 ps at the slow corner,
-  `wire17607/A` 340.5 ps, `wire17505/A` 328.9, `u_trk.bc_data[217]/D`
-  328.1 and `u_trk.g_entry[15].slot[2]/SI` 324.1 ps. The top's eco makes
-  threshold swaps only. r30 passed.
-- **Top port registers** (r31): up to 54.3 ps off their mean clock arrival
-  at the slow corner against 47.15 ps (`u_trk.wb_s_dest[6]`, 42 of 1,143
-  over; 44.9 ps typical and 39.8 ps fast pass). r30 passed with 39.0 ps.
-  The cause was not read.
+- **Top setup** (r31 -16.2 ps on `l1_req_ready` into the clock-gating
+  check of `u_coal.u_icg_head`): passes in r32 (+9.0 ps slow, the enable
+  +16.7 ps) after the clock-gate lift of the top's eco, but r32's figures
+  rest on the lift's three nets without parasitics (below), so this stays
+  open until the eco runs again with commit `78407f9`. Flat timing of r32
+  misses by 0.4 ps at `l1_req_data[9]`, a register below the lifted gate.
+- **Top slew**: r32 3 pins over 320 ps at the slow corner
+  (`wire17505/A` 339.5 ps, `wire17607/A` 338.5 ps), behind 130 um wires
+  that the eco's slew repair did not reach; r31 4 pins, 340.5 ps.
+- **Top parasitics and gate-level simulation** (r32): the eco named the
+  lift's three nets as their cells, so three nets read without parasitics
+  and the gate-level simulation cannot read the netlist. Fixed in
+  `flow/scripts/top_eco_lift.tcl` at `78407f9`, not run again.
+- **Top port registers**: pass in r32 (the eco's port pass stepped four
+  leaf clock buffers of `u_trk.wb_s_*` and `u_trk.port_tag` to SLVT); r31
+  54.3 ps against 47.15 ps.
 - **Flat clock report** (r31): insertion up to 622.8 ps at the top's flops
   and 616.2 ps at the park-buffer clock pins of `u_part2` and `u_part6`,
   against 600 ps; skew across the hierarchy 135.5 ps slow and 110.4 ps
