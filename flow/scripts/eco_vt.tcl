@@ -4,9 +4,9 @@
 #   hold   the capture register of every endpoint whose hold slack is under ECO_HOLD_MARGIN goes from low
 #          to regular threshold, where its pins have setup slack to spare; one that then leaves a pin
 #          under ECO_FAST_VT_SETUP_MARGIN of setup slack goes back;
-#   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN steps one
-#          threshold faster (regular to low, low to SLVT), where the cell's output has hold slack to spare
-#          and more on paths into a partition input;
+#   setup  every cell on the worst path of each endpoint under ECO_FAST_VT_SETUP_MARGIN (of each output
+#          port under ECO_FAST_VT_OUTPUT_MARGIN) steps one threshold faster (regular to low, low to
+#          SLVT), where the cell's output has hold slack to spare and more on paths into a partition input;
 #   gates  with ECO_VT_GATES, a clock gate whose enable misses setup steps one threshold faster, where no
 #          register below it loses setup slack under 0 ps or hold slack under ECO_HOLD_MARGIN;
 #   slew   the driver of every input pin within ECO_SLEW_MARGIN % of its own slew limit steps one threshold
@@ -202,10 +202,16 @@ for {set pass 0} {$pass < 2} {incr pass} {
 
 # setup: every cell of each failing endpoint's worst path one threshold faster (regular to low, low to
 # SLVT) in one pass
+# Paths to the output ports take the wider margin ECO_FAST_VT_OUTPUT_MARGIN, since flat timing of both
+# levels finds them later than this step and the top's sign-off do (r32: l1_req_data[9] at +11.9 ps in
+# the sign-off and -0.4 ps flat, at the slow corner).
+set output_margin $::env(ECO_FAST_VT_OUTPUT_MARGIN)
 set faster_cells 0
 for {set pass 0} {$pass < 6} {incr pass} {
   # every path's pins are read before a cell is swapped, since a swap leaves the found paths stale
   set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1]
+  lappend ends {*}[find_timing_paths -path_delay max -to [all_outputs] -slack_max $output_margin \
+    -group_path_count 5000 -endpoint_path_count 1]
   set paths [lmap end $ends {
     lmap point [get_property $end points] {get_full_name [get_property $point pin]}
   }]
@@ -490,34 +496,8 @@ if {[env_var_exists_and_non_empty ECO_PORT_SKEW_TARGET]} {
 }
 
 # slew: input pins within the margin of their own limit, by their net's driver
-# Each pin's limit is read from the slew report, since the partition's view puts a tighter limit on its
-# inputs than the flow constraints' 320 ps on every other pin.
 set slew_factor [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]
-proc near_slew_limit {factor} {
-  sta::redirect_string_begin
-  sta::report_slew_checks NULL 100000000 0 1 [sta::parse_scenes_or_all keys] max
-  set text [sta::redirect_string_end]
-  set pins {}
-  set checked 0
-  set name ""
-  set limit ""
-  foreach line [split $text \n] {
-    if {[regexp {^Pin (\S+)} $line -> name]} {
-      set limit ""
-    } elseif {[regexp {^max slew\s+(\S+)} $line -> limit]} {
-    } elseif {$name ne "" && $limit ne "" && [regexp {^slew\s+(\S+)} $line -> slew]} {
-      incr checked
-      if {$slew > $limit * $factor} {
-        dict set pins $name 1
-      }
-      set name ""
-    }
-  }
-  if {$checked == 0} {
-    utl::error FLW 966 "eco_vt: no pin read from the slew report"
-  }
-  return $pins
-}
+source $::env(FLOW_SCRIPTS)/slew_pins.tcl
 set stepped 0
 for {set pass 0} {$pass < 2} {incr pass} {
   set chosen {}

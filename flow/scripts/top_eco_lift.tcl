@@ -2,6 +2,8 @@
 # flow/scripts/eco_vt.tcl: the moves that add cells, then a detailed route of every signal net.
 #   lift   each clock gate of ECO_GATE_LIFT loses the single-load delay buffers of the top's tree
 #          (clk_htree_*) from below it and gets the chain ECO_GATE_LIFT_CELLS in front of its clock pin;
+#   split  a long two-pin net whose load is over the slew margin on the extracted wires gets a buffer
+#          midway (ECO_SPLIT_CELL, nets of ECO_SPLIT_REACH and longer);
 #   slew   repair_design where a slew or capacitance limit is broken, with the eco's margin.
 # The top's tree gives each top register the delay of a partition's insertion, partly with single-load
 # buffers that can stand below a clock gate. There they make the gate's clock early against its own
@@ -135,11 +137,47 @@ global_route -start_incremental -allow_congestion
 foreach gate $::env(ECO_GATE_LIFT) {
   lift_gate $gate $::env(ECO_GATE_LIFT_CELLS)
 }
+
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 } else {
   utl::info FLW 987 "top_eco_lift: no slew or capacitance violator, no repair_design"
 }
+
+# a load over the slew margin at the far end of a long two-pin net gets a buffer midway
+# repair_design has no wire estimate here and judges its fixes without wires. In r32 it left two
+# 130 um nets that reached 339 ps in the sign-off; the global route's estimate gave them 203 ps, so no
+# estimate would have found them. A net whose driver it resized is timed here on its extracted wires,
+# and one that it buffered on none, so only what it left over the margin is split.
+source $::env(FLOW_SCRIPTS)/slew_pins.tcl
+set near [near_slew_limit [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]]
+set dbu [$block getDbUnitsPerMicron]
+set splits {}
+foreach pin [get_pins -hierarchical *] {
+  if {![dict exists $near [get_full_name $pin]] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  if {[llength [get_pins -of_objects $net]] != 2 || [llength [get_ports -quiet -of_objects $net]] > 0} {
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction==output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+  set reach [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]
+  if {$reach >= $::env(ECO_SPLIT_REACH)} {
+    lappend splits [list $pin [expr {($driver_x + $load_x) / 2.0 / $dbu}] \
+      [expr {($driver_y + $load_y) / 2.0 / $dbu}] $reach [get_property $pin slew_max]]
+  }
+}
+foreach split $splits {
+  lassign $split pin x y reach slew
+  set buffer [insert_buffer -buffer_cell $::env(ECO_SPLIT_CELL) -load_pins [list $pin] -location [list $x $y] \
+    -buffer_name eco_split -net_name eco_split_net]
+  utl::info FLW 979 [format "top_eco_lift: %s at %.1f ps, %.1f um from its driver, gets %s midway" \
+    [get_full_name $pin] $slew $reach [get_full_name $buffer]]
+}
+sta::arrivals_invalid
 report_worst_slack -max
 report_worst_slack -min
 
