@@ -208,15 +208,20 @@ for {set pass 0} {$pass < 2} {incr pass} {
 set output_margin $::env(ECO_FAST_VT_OUTPUT_MARGIN)
 set faster_cells 0
 for {set pass 0} {$pass < 6} {incr pass} {
-  # every path's pins are read before a cell is swapped, since a swap leaves the found paths stale
+  # every path's pins are read before a cell is swapped, which leaves the found paths stale, and before
+  # the next search, which frees them
   set ends [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1]
-  lappend ends {*}[find_timing_paths -path_delay max -to [all_outputs] -slack_max $output_margin \
-    -group_path_count 5000 -endpoint_path_count 1]
   set paths [lmap end $ends {
     lmap point [get_property $end points] {get_full_name [get_property $point pin]}
   }]
-  set near_pins [near_partition_hold $pin_hold_margin]
   set count [llength $ends]
+  set ends [find_timing_paths -path_delay max -to [all_outputs] -slack_max $output_margin \
+    -group_path_count 5000 -endpoint_path_count 1]
+  lappend paths {*}[lmap end $ends {
+    lmap point [get_property $end points] {get_full_name [get_property $point pin]}
+  }]
+  incr count [llength $ends]
+  set near_pins [near_partition_hold $pin_hold_margin]
   set ends {}
   set chosen {}
   foreach path $paths {

@@ -2,8 +2,8 @@
 # flow/scripts/eco_vt.tcl: the moves that add cells, then a detailed route of every signal net.
 #   lift   each clock gate of ECO_GATE_LIFT loses the single-load delay buffers of the top's tree
 #          (clk_htree_*) from below it and gets the chain ECO_GATE_LIFT_CELLS in front of its clock pin;
-#   split  a long two-pin net whose load is over the slew margin on the extracted wires gets a buffer
-#          midway (ECO_SPLIT_CELL, nets of ECO_SPLIT_REACH and longer);
+#   split  a long two-pin net whose load is near its slew limit on the extracted wires gets a buffer
+#          midway (ECO_SPLIT_CELL, nets of ECO_SPLIT_REACH and longer, loads within ECO_SPLIT_MARGIN);
 #   slew   repair_design where a slew or capacitance limit is broken, with the eco's margin.
 # The top's tree gives each top register the delay of a partition's insertion, partly with single-load
 # buffers that can stand below a clock gate. There they make the gate's clock early against its own
@@ -144,17 +144,24 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
   utl::info FLW 987 "top_eco_lift: no slew or capacitance violator, no repair_design"
 }
 
-# a load over the slew margin at the far end of a long two-pin net gets a buffer midway
+# a load within ECO_SPLIT_MARGIN of its slew limit at the far end of a long two-pin net gets a buffer
+# midway
 # repair_design has no wire estimate here and judges its fixes without wires. In r32 it left two
 # 130 um nets that reached 339 ps in the sign-off; the global route's estimate gave them 203 ps, so no
 # estimate would have found them. A net whose driver it resized is timed here on its extracted wires,
-# and one that it buffered on none, so only what it left over the margin is split.
+# and one that it buffered on none, so only what it left near the limit is split. The margin is wider than
+# the repair's, since the route that follows moves every wire (r33's trial: wire17565/A from under 288 ps
+# to 324.9 ps).
 source $::env(FLOW_SCRIPTS)/slew_pins.tcl
-set near [near_slew_limit [expr {1.0 - $::env(ECO_SLEW_MARGIN) / 100.0}]]
+set near [near_slew_limit [expr {1.0 - $::env(ECO_SPLIT_MARGIN) / 100.0}]]
 set dbu [$block getDbUnitsPerMicron]
 set splits {}
 foreach pin [get_pins -hierarchical *] {
   if {![dict exists $near [get_full_name $pin]] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  # a partition's input, whose hold the fast view overstates (ECO_FAST_VT_PIN_HOLD), keeps its wire
+  if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
     continue
   }
   set net [get_nets -of_objects $pin]

@@ -191,10 +191,11 @@ export ECO_SWAPS_ONLY = 1
 # and +32.8 but left those registers 49 ps before the mean (flow/scripts/top_eco_lift.tcl)
 export ECO_GATE_LIFT = u_coal.u_icg_head.u_cell
 export ECO_GATE_LIFT_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L
-# a load over the slew margin at the far end of a two-pin net of this reach (um) or longer gets a buffer
-# midway (r32: two 130 um nets at 339 ps and one of 84 um at 322 ps in the sign-off, which the eco's
-# repair_design, judging its fixes without wires, left)
+# a load within ECO_SPLIT_MARGIN (%) of its slew limit at the far end of a two-pin net of this reach (um)
+# or longer gets a buffer midway (r32: two 130 um nets at 339 ps and one of 84 um at 322 ps in the
+# sign-off, which the eco's repair_design, judging its fixes without wires, left)
 export ECO_SPLIT_REACH = 60
+export ECO_SPLIT_MARGIN = 20
 export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_L
 # as in the partition: hold first by threshold swaps, which keep every wire, buffers only where hold is
 # still negative, slew and capacitance only where a limit is broken
