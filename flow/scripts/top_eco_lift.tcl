@@ -138,8 +138,12 @@ foreach gate $::env(ECO_GATE_LIFT) {
   lift_gate $gate $::env(ECO_GATE_LIFT_CELLS)
 }
 
+# Without wires repair_design takes the hold buffers for repeaters: in r32 and r33's trials it drove
+# 97 um with an HB1xp67 (415 ps at its output after the route).
 if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0} {
+  set_dont_use [get_lib_cells */HB*]
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+  unset_dont_use [get_lib_cells */HB*]
 } else {
   utl::info FLW 987 "top_eco_lift: no slew or capacitance violator, no repair_design"
 }
@@ -150,8 +154,8 @@ if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0
 # 130 um nets that reached 339 ps in the sign-off; the global route's estimate gave them 203 ps, so no
 # estimate would have found them. A net whose driver it resized is timed here on its extracted wires,
 # and one that it buffered on none, so only what it left near the limit is split. The margin is wider than
-# the repair's, since the route that follows moves every wire (r33's trial: wire17565/A from under 288 ps
-# to 324.9 ps).
+# the repair's, since the route that follows moves every wire (r33's trials: wire17565/A from under 256 ps
+# to 345.4 ps).
 source $::env(FLOW_SCRIPTS)/slew_pins.tcl
 set near [near_slew_limit [expr {1.0 - $::env(ECO_SPLIT_MARGIN) / 100.0}]]
 set dbu [$block getDbUnitsPerMicron]
@@ -169,6 +173,10 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set driver [get_pins -of_objects $net -filter "direction==output"]
+  # a hold buffer's delay is its purpose
+  if {[string match hold* [get_name [get_cells -of_objects $driver]]]} {
+    continue
+  }
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
   lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
   set reach [expr {(abs($driver_x - $load_x) + abs($driver_y - $load_y)) / double($dbu)}]

@@ -195,7 +195,9 @@ export ECO_GATE_LIFT_CELLS = BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t
 # or longer gets a buffer midway (r32: two 130 um nets at 339 ps and one of 84 um at 322 ps in the
 # sign-off, which the eco's repair_design, judging its fixes without wires, left)
 export ECO_SPLIT_REACH = 60
-export ECO_SPLIT_MARGIN = 20
+# the margin is wide, since the route after the split moves every wire: r33's trials found the 130 um
+# repeater nets of the broadcast between 257 and 347 ps before the route and up to 80 ps higher after it
+export ECO_SPLIT_MARGIN = 40
 export ECO_SPLIT_CELL = BUFx6f_ASAP7_75t_L
 # as in the partition: hold first by threshold swaps, which keep every wire, buffers only where hold is
 # still negative, slew and capacitance only where a limit is broken
