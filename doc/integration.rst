@@ -10,12 +10,14 @@ macros. The block runs on ``clk`` at 943 ps and on the APB clock ``pclk`` at
 specification, and its latency and throughput in that document's sections
 Latency and Throughput.
 
-Figures in this manual come from run r31 (RTL of ``2d5a773``, flow and
-constraints of ``029bb0f``), in which both levels were built from a clean
-checkout. They are taken from its final databases, its whole sign-off runs,
-its hand-off and the flat clock report on its final netlists and extracted
-parasitics. The partition passes its sign-off; the block does not (section
-What was not checked).
+Figures in this manual come from two runs. The partition's come from r31
+(RTL of ``2d5a773``, flow and constraints of ``029bb0f``), in which both
+levels were built from a clean checkout. The block's come from r33, in
+which the flow of ``d917330`` ran the top's eco and final stages again on
+r31's routed top and partition. They are taken from the final databases,
+the whole sign-off runs, the hand-off and the flat clock report on the
+final netlists and extracted parasitics. The partition passes its sign-off;
+the block's sign-off has one check open (section What was not checked).
 
 Outline
 -------
@@ -199,7 +201,7 @@ The mean is the one that the block's constraints use, with each register's
 arrival taken midway between its early and late arrival. The requirements give
 the 600 ps without naming a corner, so the offset is listed at each.
 
-.. list-table:: Clock pin offset (top's sign-off, r31)
+.. list-table:: Clock pin offset (top's sign-off, r33)
    :header-rows: 1
 
    * - corner
@@ -207,32 +209,32 @@ the 600 ps without naming a corner, so the offset is listed at each.
      - pin offset
      - port registers off the mean, at most
    * - slow
-     - 519.2 ps
-     - 80.8 ps
-     - 54.3 ps
+     - 521.0 ps
+     - 79.0 ps
+     - 43.7 ps
    * - typical
-     - 392.0 ps
-     - 208.0 ps
-     - 44.9 ps
+     - 393.7 ps
+     - 206.3 ps
+     - 36.8 ps
    * - fast
-     - 321.4 ps
-     - 278.6 ps
-     - 39.8 ps
+     - 323.0 ps
+     - 277.0 ps
+     - 32.7 ps
 
-The port registers must lie within 47.2 ps of the mean (5 % of the period);
-the farthest, at every corner, is ``u_trk.wb_s_dest[6]``, late, and at the
-slow corner it and 41 others lie farther than that (section What was not
-checked). The APB ports count from the mean ``pclk`` arrival at the APB
+The port registers must lie within 47.2 ps of the mean (5 % of the period),
+and every one does at every corner. The farthest is
+``u_cmd.g_index[2].entry_beat[94]``, early, at the slow corner and
+``u_cmd.header_base[39]``, early, at the typical and fast corners. The APB ports count from the mean ``pclk`` arrival at the APB
 registers, which is 117.5 ps slow, 85.6 ps typical and 67.6 ps fast. The interface specification
 gives no pin offset for ``pclk``.
 
 The flat clock report times both levels from the ``clk`` pin on extracted
 wires and gives late arrivals with the constraints' derates. Its means are
-therefore above the sign-off's (555.8 ps against 519.2 ps for the top's
+therefore above the sign-off's (557.7 ps against 521.0 ps for the top's
 registers at the slow corner). The requirements allow 600 ps of insertion and
 100 ps of skew across the hierarchy.
 
-.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r31)
+.. list-table:: Clock insertion from the ``clk`` pin (flat clock report, r33)
    :header-rows: 1
 
    * - corner
@@ -241,24 +243,24 @@ registers at the slow corner). The requirements allow 600 ps of insertion and
      - park-buffer clock pins, min / max
      - skew
    * - slow
-     - 496.3 / 555.8 / 622.8 ps
-     - 487.4 / 610.0 ps
-     - 531.4 / 616.2 ps
-     - 135.5 ps (100 ps allowed)
+     - 495.2 / 557.7 / 627.4 ps
+     - 488.9 / 607.6 ps
+     - 532.9 / 613.9 ps
+     - 138.6 ps (100 ps allowed)
    * - fast
-     - 302.1 / 343.3 / 388.3 ps
-     - 305.4 / 409.3 ps
-     - 338.2 / 412.6 ps
-     - 110.4 ps
+     - 301.1 / 345.0 / 391.0 ps
+     - 306.6 / 407.4 ps
+     - 339.3 / 410.7 ps
+     - 109.6 ps
 
-At the slow corner ``u_part2`` and ``u_part6`` clock about 51 ps after
+At the slow corner ``u_part2`` and ``u_part6`` clock about 47 ps after
 ``u_part0``, ``u_part1``, ``u_part4`` and ``u_part5``, and ``u_part3`` and
-``u_part7`` about 30 ps after them: the mean at their flops is 574.7 and
-574.8 ps, 553.1 and 553.2 ps, against 523.2 to 524.2 ps. The top's own
-flops span 496.3 to 622.8 ps. Insertion therefore reaches 622.8 ps at the
-top's flops and 616.2 ps at the park-buffer clock pins of ``u_part2`` and
+``u_part7`` about 25 ps after them: the mean at their flops is 572.5 and
+572.2 ps, 550.1 and 550.2 ps, against 524.7 to 526.5 ps. The top's own
+flops span 495.2 to 627.4 ps. Insertion therefore reaches 627.4 ps at the
+top's flops and 613.9 ps at the park-buffer clock pins of ``u_part2`` and
 ``u_part6``, beyond the 600 ps that the requirements allow, and the skew
-across the hierarchy is 135.5 ps; see What was not checked.
+across the hierarchy is 138.6 ps; see What was not checked.
 
 Port budgets
 ------------
@@ -408,14 +410,14 @@ buffers.
      - 1.26 % (8.80 mV, in ``u_part2``)
      - 1.39 % (9.71 mV, in ``u_part3``)
      - 2 %
-     - r31
+     - r33
    * - partition
      - 0.44 % (3.05 mV)
      - 0.38 % (2.69 mV)
      - 1 %
      - r31
 
-The block draws 573.6 mW on the workload at the typical corner (r31), of which
+The block draws 573.6 mW on the workload at the typical corner (r33), of which
 555.9 mW is the eight partition copies and 0.06 mW the leakage of the top's
 own cells.
 
@@ -476,7 +478,7 @@ two ends of chain *i*. Partition ``u_partP`` carries chains 4\ *P* to
 4\ *P* + 3 as its own chains 0 to 3. A chain marked inverted delivers the
 complement of the bits shifted into it.
 
-.. list-table:: Scan chains (scan flush of r31)
+.. list-table:: Scan chains (scan flush of r33)
    :header-rows: 1
 
    * - chains
@@ -513,14 +515,14 @@ complement of the bits shifted into it.
 ``scan_en`` high shifts every chain, and it must be held low in functional
 operation. Every clock gate has its test enable on ``scan_en``, so all gates
 are open while the chains shift. The shift mode is timed with both clocks at
-10 ns and the scan budgets above, and its sign-off slack in r31 is +216.3 ps
-for setup and +0.5 ps for hold. In r31 a pattern was shifted through all 36
+10 ns and the scan budgets above, and its sign-off slack in r33 is +215.1 ps
+for setup and +1.3 ps for hold. In r33 a pattern was shifted through all 36
 chains of the final netlist with 110,366 bits compared and no mismatch.
 
 Hand-off views
 --------------
 
-``make handoff RUN=r31`` writes the hand-off views of both levels' final
+``make handoff RUN=r33`` writes the hand-off views of both levels' final
 databases to ``build/handoff``. ``RUN`` names the run and is written into the
 first line of every SDC, and the target fails without it.
 ``HANDOFF_CONSTRAINTS`` names the constraints folder that the SDCs and the
@@ -586,21 +588,21 @@ models are written without the clock driver and with zero source latency, so
 their arcs start at the ``clk`` and ``pclk`` pins. Their own slack therefore
 differs from the sign-off's.
 
-.. list-table:: Worst slack of ``tbl_top``, functional mode (r31)
+.. list-table:: Worst slack of ``tbl_top``, functional mode (r33)
    :header-rows: 1
 
    * - corner
      - model setup / hold
      - sign-off setup / hold
    * - slow
-     - -11.38 / 20.61 ps
-     - -16.23 / 15.76 ps
+     - 11.48 / 16.25 ps
+     - 9.60 / 16.25 ps
    * - typical
-     - 93.32 / 10.26 ps
-     - 90.62 / 7.56 ps
+     - 121.52 / 6.09 ps
+     - 118.82 / 6.09 ps
    * - fast
-     - 151.48 / 2.21 ps
-     - 149.80 / 0.54 ps
+     - 171.91 / 1.30 ps
+     - 170.24 / 1.30 ps
 
 The models see the partitions only through the partition's views, as the
 block's sign-off does.
@@ -629,12 +631,12 @@ Liberty view from the platform.
    read_sdc tbl_top.func.sdc
 
 With ``tbl_corner`` set, each SDC gave the sign-off's worst setup and hold
-slack to 0.00 ps at every corner on r31. Without it, as in a session of
+slack to 0.00 ps at every corner on r33. Without it, as in a session of
 several corners, each clock takes the one register that stays nearest the
-mean over all three corners. In r31 the worst slacks then moved by -0.66 to
-+2.07 ps (the widest is the top's functional setup at the typical corner),
-and the top's functional setup at the slow corner came out -14.97 ps
-instead of -16.23 ps. Timing that stands in for
+mean over all three corners. In r33 the worst slacks then moved by -0.66 to
++0.68 ps (the widest are the partition's shift setup at the fast and the
+slow corner), and the top's functional setup at the slow corner came out
++10.01 ps instead of +9.60 ps. Timing that stands in for
 the sign-off must set ``tbl_corner``. A comment above each reference pin
 gives the clock's mean arrival at every corner.
 
@@ -663,7 +665,7 @@ target.
 
    * - check
      - what must hold
-     - r31
+     - r33
    * - ``tbl_top_*.lib``
      - as many signal pins as the netlist has ports, at every corner
      - 1,700 of 1,700
@@ -684,7 +686,7 @@ target.
 ``make handoff-bad-case`` checks the folder check itself. The real hand-off
 must pass first. The target then links a copy, removes ``tbl_top.lef``,
 empties ``tbl_top_fast.lib``, and must fail with exactly those two faults. On
-r31 it failed as required::
+r33 it failed as required::
 
    tbl_top.lef is missing
    tbl_top_fast.lib is empty
@@ -705,35 +707,30 @@ the high side.
 What was not checked
 --------------------
 
-- The block is not signed off as a whole. Its whole sign-off run on r31
-  fails three checks. Setup misses by 16.2 ps at the slow corner on one
-  endpoint, the clock-gating check of ``u_coal.u_icg_head.u_cell`` from
-  the input port ``l1_req_ready``, whose budget is 420 ps (section Port
-  budgets). Four pins exceed the 320 ps slew limit at the slow corner, by
-  at most 20.5 ps (``wire17607/A``). At the slow corner 42 port registers
-  lie more than 47.2 ps (5 % of the period) from the mean clock arrival,
-  at most 54.3 ps (``u_trk.wb_s_dest[6]``). Drc finds 983 markers
-  of M4.W.3 on the park buffers' supply pads; they appear because the
-  top's check draws the park buffers empty, and an own check places every
-  one of them on such a pad. Every other check passes, hold among them
-  (+0.5 ps at the fast corner). The partition alone is signed off
-  (SIGNOFF PASS, also with the release bars).
-- Flat timing across both levels misses setup by 7.0 ps on one endpoint in
-  func at the slow corner on r31, the path of the block's setup miss
-  above, and passes setup and hold in every other mode and corner (func
-  fast hold +1.8 ps). Flat timing counts the port delays from the mean
-  over both levels' registers, 9.3 ps before the late clock arrival at the
-  reference register that the block's constraints and its hand-off use at
-  the slow corner.
-  Every port group is within its budget outside the partition. The
-  partition's fast view passes hold at its inputs by about 14 ps more than
-  flat timing finds, so the top holds every partition input pin to 45 ps
-  of hold on the views. Timing of the block through the partition's views
-  alone does not see these differences.
-- The flat clock report finds insertion up to 622.8 ps at the top's flops
-  and up to 616.2 ps at the park-buffer clock pins of ``u_part2`` and
-  ``u_part6`` at the slow corner, against 600 ps, and 135.5 ps of skew
-  across both levels (110.4 ps fast), against 100 ps.
+- The block is not signed off as a whole. Its whole sign-off run on r33
+  passes every check but drc, which finds 983 markers of M4.W.3 on the
+  park buffers' supply pads. They appear because the top's check draws the
+  park buffers empty, and an own check places every one of them on such a
+  pad. Hold at the fast corner is +1.3 ps, on ``u_coal.queue_data[21]``
+  into ``u_coal.l1_req_data[21]``. The partition alone is signed off
+  (SIGNOFF PASS, also with the release bars, r31). r33 was not built from
+  a clean checkout: its top came from r31's routed top through the eco and
+  final stages of a later flow.
+- Flat timing across both levels passes setup and hold in both modes at
+  both corners on r33 (func slow setup +11.5 ps, func fast hold +1.3 ps),
+  and every port group is within its budget outside the partition. Flat
+  timing counts the port delays from the mean over both levels'
+  registers, later than the reference register that the block's
+  constraints and its hand-off use, so it found the path to the output
+  ``l1_req_data[9]`` 12.3 ps tighter than the block's sign-off in r32. The partition's
+  fast view passes hold at its inputs by about 14 ps more than flat timing
+  finds, so the top holds every partition input pin to 45 ps of hold on
+  the views. Timing of the block through the partition's views alone does
+  not see these differences.
+- The flat clock report finds insertion up to 627.4 ps at the top's flops
+  and up to 613.9 ps at the park-buffer clock pins of ``u_part2`` and
+  ``u_part6`` at the slow corner, against 600 ps, and 138.6 ps of skew
+  across both levels (109.6 ps fast), against 100 ps.
 - The clock report reading the top from its database alone was not run.
 - The kit has no antenna rules, so antennas were not checked.
 - IR drop is static only. Power comes from a simulation without cell delays,

@@ -9,110 +9,88 @@ implemented in ASAP7 at 1.06 GHz (943 ps) as eight copies of one four-lane
 partition (`tbl_part`, 64 two-port `fakeregfile_64x64` park-buffer macros in
 all) around a shared top (`tbl_top`).
 
-<img src="runs/pictures/tbl_top_r31_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
+<img src="runs/pictures/tbl_top_r33_gds.png" width="420" alt="the assembled layout: eight partitions in two rows of four around the top's spine">
 
-The picture is the assembled GDS of run r31, the release run (flow of
-commit `029bb0f`), drawn by `make gds-picture`: signal wires on M2 to M7 by
-colour, the supply grid in grey and the eight partition copies outlined.
-The park-buffer macros have no layout and show as empty slots.
+The picture is the assembled GDS of run r33, drawn by `make gds-picture`:
+signal wires on M2 to M7 by colour, the supply grid in grey and the eight
+partition copies outlined. The park-buffer macros have no layout and show
+as empty slots.
 
 ## Status
 
-**Latest, r32 (not a release run).** Commit `c3e4ef4` adds a top-only eco
-step (`flow/scripts/top_eco_lift.tcl`) and a port-register pass to
-`flow/scripts/eco_vt.tcl`; r32 ran the top's eco and final stages with them
-on r31's routed top, then `signoff run signoff/tbl_top.toml --record` and
-flat timing. The lift takes the eight single-load delay buffers of the
-top's tree from below the clock gate `u_coal.u_icg_head` and puts three
-BUFx2 in front of it; the eco then repairs slew, routes every signal net
-again from the guides (0 violations, 14 minutes) and steps four leaf clock
-buffers of late port registers to SLVT. Sign-off of r32: setup **passes**
-at every corner (+9.0 ps slow, `cmd_data[3]`; the gate's enable +16.7 ps
-slow, -16.2 ps in r31), hold +5.1 ps fast, and the clocks check
-**passes** (port registers within 47.15 ps of the mean). Still failing:
-slew at 3 pins (339.5 ps at most), and parasitics and gate-level
-simulation, because the eco gave the lift's three nets the names of their
-cells. The names are fixed in commit `78407f9`, which has not been run; the
-r32 timing figures rest on those three nets without parasitics and are
-therefore not final. Flat timing of r32 misses setup by 0.4 ps at
-`l1_req_data[9]` (a register below the lifted gate). The flat clock report
-and the own checks were not run on r32. `runs/signoff.csv` holds r32's
-top figures (with no power figure: the power and IR checks could not read
-the netlist either); record `runs/r32_top_gate_lift.rst`. The figures below
-are r31's.
+The block is **not signed off as a whole**, and release 1.0 is **not
+made**. The partition has **SIGNOFF PASS** (r31, with `--record` and with
+`--release`). The top has **SIGNOFF OPEN** (r33, with `--record`): 28
+checks pass, and only drc is open, under its `tool:` row. Flat timing of
+both levels passes in both modes at both corners (r33). The flat clock
+report fails on insertion and skew across the hierarchy (r33).
 
-### r31, the last release run
-
-The design is **not signed off as a whole**, and release 1.0 is **not
-made**. Every figure below comes from r31 (record
+The figures come from two runs. The partition's are r31's (record
 `runs/r31_macro_check_derate.rst`), a release run of both levels from a
-clean clone with an empty build folder: the flow and constraints of commit
-`029bb0f`, built in its second make from a clean clone of `81f1eeb`, which
-differs from it in documents and run records only. Its constraints derate
-the park-buffer macro's setup and hold checks by 10 % as well as its
-delays. The partition signs off; the top, flat timing and the flat clock
-report fail.
+clean clone with an empty build folder, on the flow and constraints of
+commit `029bb0f`. The top's are r33's (record `runs/r33_top_split_eco.rst`),
+which is not a release run: the flow of commit `d917330` ran the top's eco
+and final stages again on r31's routed top (its route stage and the
+partition unchanged), and the top's sign-off, flat timing and own checks
+ran on that result. The partition's flow has not changed since `029bb0f`.
+The constraints derate the park-buffer macro's setup and hold checks by 10 %
+as well as its delays.
 
-- **Partition**: **SIGNOFF PASS tbl_part**, both in the run with
-  `--record` and with `--release` (29 checks): setup +10.1 ps at the slow
-  corner, hold +7.4 ps at the fast corner, IR drop 0.44 %. Every
-  park-buffer input pin meets the 10 % larger checks; the least hold margin
-  is +10.96 ps at `u_lane3.u_park_hi.u_ram/wdata_in[56]` (55.00 ps hold
-  time, 50.00 ps before the change).
-- **Top**: **SIGNOFF FAIL tbl_top** in the run with `--record`: 25 checks
-  pass; slack, electrical and clocks fail, and drc is open under its
-  `tool:` row. Setup is -16.2 ps at the slow corner on one endpoint, the
-  clock-gating check of `u_coal.u_icg_head` from the input port
-  `l1_req_ready` (+90.6 ps typical, +149.8 ps fast). Hold passes (+0.5 ps
-  fast). Four pins are over the 320 ps slew limit at the slow corner (at
-  most 340.5 ps, `wire17607/A`), and port registers lie up to 54.3 ps off
-  their mean clock arrival against 47.15 ps (`u_trk.wb_s_dest[6]`, slow).
-  Lvs, routing, power (573.6 mW) and IR drop (1.26 % VDD, 1.39 % VSS) pass.
-  Drc finds 983 M4.W.3 markers on the park buffers' supply pads, which the
-  top's check draws without the macro's pins; `make pad-markers` stands in.
-  With `--release`: `SIGNOFF FAIL tbl_top (not signed off): 26 passed;
-  failed: drc, slack, clocks, electrical`. r30, on the partition without
-  the check derate, had only the drc row open (setup +9.2 ps).
-- **Flat timing** of both levels' final netlists with every copy's
-  parasitics: func at the slow corner **FAILs** on setup by 7.0 ps at one
-  endpoint, the same path as the top's miss (the port delay counts there
-  from the mean over both levels' registers). Setup and hold pass in func
-  at the fast corner and in shift at both. Every port group is within its
-  budget outside the partition (broadcast 424.7 ps of 450, writeback
-  490.3 ps of 500).
-- **Flat clock report**: **FAIL**. The top's flops reach 622.8 ps from the
-  `clk` pin at the slow corner and the flops and park-buffer clock pins of
-  `u_part2` and `u_part6` 610.0 and 616.2 ps, against 600 ps; the skew
-  across the hierarchy is 135.5 ps slow and 110.4 ps fast against 100 ps.
-  `u_part2` and `u_part6` take their clock about 51 ps after `u_part0`
-  (r30 about 9 ps), and the top's own flops span 496.3 to 622.8 ps.
-- **Hand-off** (`make handoff RUN=r31`): the check passed on all 19 views;
+- **Partition** (r31): **SIGNOFF PASS tbl_part**, both with `--record` and
+  with `--release` (29 checks): setup +10.1 ps at the slow corner, hold
+  +7.4 ps at the fast corner, IR drop 0.44 %. Every park-buffer input pin
+  meets the 10 % larger checks; the least hold margin is +10.96 ps at
+  `u_lane3.u_park_hi.u_ram/wdata_in[56]` (55.00 ps hold time, 50.00 ps
+  before the change).
+- **Top** (r33): **SIGNOFF OPEN tbl_top**: setup +9.6 ps at the slow corner
+  (`cmd_data[96]`), the clock-gating check of `u_coal.u_icg_head` from
+  `l1_req_ready` +25.6 ps (r31 -16.2 ps), hold +1.3 ps at the fast corner.
+  No pin is over its slew limit (r31 4 pins), and the port registers lie
+  within 43.7 ps of their mean clock arrival against 47.15 ps (r31 54.3 ps).
+  Lvs, routing, parasitics, gate-level simulation, equivalence, power
+  (573.6 mW) and IR drop (1.26 % VDD, 1.39 % VSS) pass. Drc finds 983
+  M4.W.3 markers on the park buffers' supply pads, which the top's check
+  draws without the macro's pins; `make pad-markers` stands in and places
+  every one on such a pad.
+- **Flat timing** (r33) of both levels' final netlists with every copy's
+  parasitics: **PASS** in func and shift at both corners (func slow setup
+  +11.5 ps, func fast hold +1.3 ps). Every port group is within its budget
+  outside the partition (broadcast 425.5 ps of 450, writeback 492.7 ps of
+  500).
+- **Flat clock report** (r33): **FAIL**. The top's flops reach 627.4 ps
+  from the `clk` pin at the slow corner and the flops and park-buffer clock
+  pins of `u_part2` and `u_part6` 607.6 and 613.9 ps, against 600 ps; the
+  skew across the hierarchy is 138.6 ps slow and 109.6 ps fast against
+  100 ps.
+- **Hand-off** (`make handoff RUN=r33`): the check passed on all 19 views;
   the stand-alone constraints repeat the sign-off's slacks to 0.00 ps with
-  the corner's reference register.
+  the corner's reference register, and `make handoff-bad-case` failed as
+  required.
 
 Every open failure has a row in `signoff/pending`.
 
-| target (requirements) | limit | measured (r31, flow of `029bb0f`) |
+| target (requirements) | limit | measured (partition r31, flow of `029bb0f`; top r33, flow of `d917330`) |
 |---|---|---|
-| core clock, setup at the slow corner | 0 ps | partition +10.1 ps (sign-off); top **-16.2 ps** on 1 endpoint (sign-off, open); flat timing **-7.0 ps** on 1 endpoint (open) |
-| hold | 0 ps | partition +7.4 ps at the fast corner (sign-off); top +0.5 ps at the fast corner (sign-off); flat timing +1.8 ps fast (func), +4.4 ps fast (shift), +2.4 ps slow (func) |
-| hold at the park-buffer pins, check +10 % | 0 ps | +10.96 ps (own probe, func fast; 55.00 ps hold time) |
-| port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 424.7, descriptors 397.9, formats 393.5, writeback select 420.6, reset 246.6, writeback 490.3 ps |
+| core clock, setup at the slow corner | 0 ps | partition +10.1 ps (sign-off); top +9.6 ps (sign-off); flat timing +11.5 ps |
+| hold | 0 ps | partition +7.4 ps at the fast corner (sign-off); top +1.3 ps at the fast corner (sign-off); flat timing +1.3 ps fast (func), +5.8 ps fast (shift), +13.9 ps slow (func) |
+| hold at the park-buffer pins, check +10 % | 0 ps | +10.96 ps (own probe of r31, func fast; 55.00 ps hold time) |
+| port budgets outside the partition, flat (slow) | 450 ps (writeback 500) | broadcast 425.5, descriptors 396.0, formats 398.3, writeback select 414.0, reset 240.8, writeback 492.7 ps |
+| port registers off the mean clock arrival | 5 % of the period (47.15 ps) | 43.7 ps slow, 36.8 ps typical, 32.7 ps fast (top's sign-off) |
 | sector to writeback, uncontended | 11 cycles | 9 (`bench_sector_latency`) |
 | cycles a wave, sustained | 16 | 16 (`bench_wave_cycles`) |
 | sustained stream latency | 15 (specification, with the same L1 round trip for every request) | 13 in the workload run (`bench_stream_latency`), 15 in the worst of four phases (`bench_phase_latency`) |
 | cells, partition / top | 44,000 / 36,000 | 29,858 / 28,302 synthesized; the size checks pass |
-| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 496.3 to **622.8 ps**, partition flops 487.4 to **610.0 ps**, park-buffer clock pins up to **616.2 ps** (open); partition alone 260.9 to 331.9 ps |
-| skew across the hierarchy | 100 ps | **135.5 ps** slow, **110.4 ps** fast (own report, both levels, extracted; open); partition alone 77.3 ps slow |
-| hold buffers | under 10 % of cell area | partition 1.82 %, top 1.99 % (1,343 cells) |
-| SLVT cells | 35 % | partition 0 %, top 2.57 % (972 cells, own check) |
+| clock insertion from the die's clk pin | 600 ps | across both levels on extracted wires (own report, slow): top flops 495.2 to **627.4 ps**, partition flops 488.9 to **607.6 ps**, park-buffer clock pins up to **613.9 ps** (open); partition alone 260.9 to 331.9 ps |
+| skew across the hierarchy | 100 ps | **138.6 ps** slow, **109.6 ps** fast (own report, both levels, extracted; open); partition alone 77.3 ps slow |
+| hold buffers | under 10 % of cell area | partition 1.82 %, top 1.98 % (1,343 cells) |
+| SLVT cells | 35 % | partition 0 %, top 2.36 % (899 cells, own check) |
 | partition utilization | 52 % at the start | 50.5 % at the start, 55.7 % routed |
 | outline (goal) | 13,748 / 152,905 um2 | 13,747 / 152,905 um2 (128.25 x 107.19, 553.0 x 276.5 um) |
 | channels between partitions | 12 um | 10 um (r07) |
 | static IR drop, partition / top | 1 % / 2 % | partition 0.44 %; top 1.26 % VDD, 1.39 % VSS (sign-off; estimates) |
 | power on the workload, typical | none given | partition 69.5 mW, top 573.6 mW (estimates, see below) |
 | DRC, LVS, antennas | clean | partition: drc, lvs and routing pass (the kit has no antenna rules); top: lvs and routing pass, drc open on 983 markers of M4.W.3 on the park buffers' supply pads (a `tool:` row; `make pad-markers`: 983 on pads, 0 off, PASS) |
-| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; top **SIGNOFF FAIL** (slack, electrical, clocks; drc open under its `tool:` row) |
+| sign-off verdict, both levels | SIGNOFF PASS | **partition SIGNOFF PASS**; top **SIGNOFF OPEN** (drc open under its `tool:` row) |
 
 Figures that rest on the park-buffer macro (insertion at its clock pins, any
 timing through it, area, power and IR drop) use its abstract views and
@@ -133,58 +111,44 @@ any input, the park-buffer macro's delays and its setup and hold checks
 derated by 10 % in both partition modes and in flat timing, **the
 partition through every stage to SIGNOFF PASS with those checks, with
 `--release` too (r31)**, BUFx2 port buffers at both levels, the top through
-every stage to GDS on that partition with its whole sign-off, flat timing
-in every mode at both corners, the own checks and the hand-off (r31), every
-port group within its budget outside the partition in flat timing, flat
-timing passing in func at the fast corner and in shift at both, the
-hand-off of the whole block (abstract, Liberty models, stand-alone
-constraints with the reference register written in, budget table,
-checksums and their check, with its bad case), the integration manual on
-r31's figures, and a picture of the real layout. The test command passed on
-clean clones of `81f1eeb` (19.5 minutes), `52ccfea` (30.0 minutes,
-beside the top's `--release` run) and `1d7fa51` (22.1 minutes), which
-holds r31's pending rows, `runs/signoff.csv`, record and documents; the
-commits after it change the r31 record and this README only.
+every stage to GDS on that partition, **the top's sign-off with every
+check passing but its `tool:` drc row (r33)**, the top's eco (threshold
+swaps, the clock-gate lift in front of `u_coal.u_icg_head`, long-net
+splits, SLVT leaf buffers for late port registers), flat timing passing in
+every mode at both corners with every port group within its budget outside
+the partition, the own checks, the hand-off of the whole block (abstract,
+Liberty models, stand-alone constraints with the reference register
+written in, budget table, checksums and their check, with its bad case),
+the integration manual on these figures, and a picture of the real layout.
 
 Open (every failing check has its row in `signoff/pending`):
 
-- **Top setup** (r31 -16.2 ps on `l1_req_ready` into the clock-gating
-  check of `u_coal.u_icg_head`): passes in r32 (+9.0 ps slow, the enable
-  +16.7 ps) after the clock-gate lift of the top's eco, but r32's figures
-  rest on the lift's three nets without parasitics (below), so this stays
-  open until the eco runs again with commit `78407f9`. Flat timing of r32
-  misses by 0.4 ps at `l1_req_data[9]`, a register below the lifted gate.
-- **Top slew**: r32 3 pins over 320 ps at the slow corner
-  (`wire17505/A` 339.5 ps, `wire17607/A` 338.5 ps), behind 130 um wires
-  that the eco's slew repair did not reach; r31 4 pins, 340.5 ps.
-- **Top parasitics and gate-level simulation** (r32): the eco named the
-  lift's three nets as their cells, so three nets read without parasitics
-  and the gate-level simulation cannot read the netlist. Fixed in
-  `flow/scripts/top_eco_lift.tcl` at `78407f9`, not run again.
-- **Top port registers**: pass in r32 (the eco's port pass stepped four
-  leaf clock buffers of `u_trk.wb_s_*` and `u_trk.port_tag` to SLVT); r31
-  54.3 ps against 47.15 ps.
-- **Flat clock report** (r31): insertion up to 622.8 ps at the top's flops
-  and 616.2 ps at the park-buffer clock pins of `u_part2` and `u_part6`,
-  against 600 ps; skew across the hierarchy 135.5 ps slow and 110.4 ps
-  fast against 100 ps. Inside each copy the flops span 71.0 ps (slow);
-  `u_part2` and `u_part6` take their clock about 51 ps after `u_part0`
-  (r30 about 9 ps), and the top's own flops span 126.5 ps. An own probe
-  puts the delay in the east half of the H-tree (its buffers at the
+- **Flat clock report** (r33): insertion up to 627.4 ps at the top's
+  flops and 613.9 ps at the park-buffer clock pins of `u_part2` and
+  `u_part6`, against 600 ps; skew across the hierarchy 138.6 ps slow and
+  109.6 ps fast against 100 ps. Inside each copy the flops span 71.0 ps
+  (slow); `u_part2` and `u_part6` take their clock about 47 ps after
+  `u_part0`, and the top's own flops span 132.3 ps. An own probe of r31
+  put the delay in the east half of the H-tree (its buffers at the
   partition pins switch 27 to 46 ps after the west half's); why that half
   is slower was not read.
-- **The top's global route on r31's partition views** is more congested
-  than on r30's: its first route left 2 overflows after 60 congestion
-  iterations with setup -205.6 ps (r30 0 after 18, -73.8 ps), and its
-  stage ended at -116.1 ps on the budget views (r30 -78.0 ps). The
-  partition's pins are placed by its own flow, so their order changes with
-  its layout; how much of the loss comes from that was not read.
 - **Top drc** (`tool:` row): the top's sign-off draws the park buffers
   empty, so their supply pads show as 983 M4.W.3 markers; `make
   pad-markers` stands in and places every one on such a pad. The
   release bars count an open row as a failure.
-- **Release 1.0 is not made.** The top fails its sign-off (above), and
-  flat timing and the flat clock report fail.
+- **Release 1.0 is not made.** r33 is not a release run: its top was built
+  on r31's routed top by the eco and final stages only, and no clean clone
+  has been built with the flow of `d917330`. The drc row and the flat
+  clock report stay open.
+- The top's hold is thin at the fast corner: +1.3 ps in its sign-off and
+  in flat timing, on `u_coal.queue_data[21]` into `u_coal.l1_req_data[21]`,
+  a register below the lifted clock gate, whose clock now comes later.
+- The top's global route on r31's partition views is more congested than
+  on r30's: its first route left 2 overflows after 60 congestion
+  iterations with setup -205.6 ps (r30 0 after 18, -73.8 ps), and its
+  stage ended at -116.1 ps on the budget views (r30 -78.0 ps). The
+  partition's pins are placed by its own flow, so their order changes with
+  its layout; how much of the loss comes from that was not read.
 - The top's global route stage depends on faults of the installed router
   in its incremental routes (GRT-0183 in r29, held by `TOP_GRT_HELD_NETS`;
   GRT-0228 in r30's first make, avoided by a setup repair without buffer
@@ -196,7 +160,9 @@ Open (every failing check has its row in `signoff/pending`):
   was not read.
 - The partition's fast view passes hold at its inputs by about 14 ps more
   than flat timing finds (runs/r27); the top holds every partition input pin
-  to 45 ps of hold on the views for it, and flat hold passes (+1.8 ps).
+  to 45 ps of hold on the views for it, and flat hold passes (+1.3 ps).
+- The eco's log line for its setup pass names only the 10 ps margin,
+  although the endpoints that it counts include the outputs under 25 ps.
 
 ## Use
 
