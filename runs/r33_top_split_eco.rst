@@ -188,6 +188,47 @@ Own checks of r33
 Not run on r33: a build from a clean checkout, ``--release``, and the
 partition's checks (its layout is r31's, unchanged).
 
+Clock insertion, a probe
+------------------------
+
+An own sta probe of r33's final database with the sign-off's slow
+extraction traced the H-tree from ``clk`` to each partition's clock pin
+(arrival at the slow corner, ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - branch
+     - ``clk_htree_2`` out
+     - next level in
+     - last level in
+     - partition ``clk``
+   * - west, ``u_part0``
+     - 118.2
+     - 153.0 (``clk_htree_3``)
+     - 209.1 (``clk_htree_4``)
+     - 252.7
+   * - east, ``u_part2``
+     - 118.2
+     - 169.3 (``clk_htree_6``)
+     - 245.9 (``clk_htree_7``)
+     - 298.0
+   * - east, ``u_part3``
+     - 118.2
+     - 169.3 (``clk_htree_6``)
+     - 231.1 (``clk_htree_8``)
+     - 276.7
+
+The buffers are alike and equally spaced, so the difference is in the
+wires. The west trunk from ``clk_htree_2`` runs on one M6 track at y 132.5
+um. The east one leaves the tree's row between x 288 and 412 um and wanders
+up to 14 um north on short M6 pieces joined by M7 jogs; ``clk_htree_6``'s
+branch west to ``clk_htree_7`` does the same between x 346 and 413 um.
+``clk_htree_6``'s net has 34.5 fF of wire (138.2 um on M6 and 33.8 um on
+M7) against 22.0 fF for ``clk_htree_3``'s, its mirror in the west (138.0 um
+on M6). Why the router
+left the row in the east half was not read.
+
 .. image:: pictures/tbl_top_r33_gds.png
    :width: 420
 

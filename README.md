@@ -128,10 +128,18 @@ Open (every failing check has its row in `signoff/pending`):
   `u_part6`, against 600 ps; skew across the hierarchy 138.6 ps slow and
   109.6 ps fast against 100 ps. Inside each copy the flops span 71.0 ps
   (slow); `u_part2` and `u_part6` take their clock about 47 ps after
-  `u_part0`, and the top's own flops span 132.3 ps. An own probe of r31
-  put the delay in the east half of the H-tree (its buffers at the
-  partition pins switch 27 to 46 ps after the west half's); why that half
-  is slower was not read.
+  `u_part0`, and the top's own flops span 132.3 ps. An own probe of r33's
+  final database with the sign-off's slow extraction finds the cause in
+  the routes of the H-tree's east half: the wire from `clk_htree_2` to
+  `clk_htree_6` takes 51 ps against 35 ps to `clk_htree_3` at the same
+  distance in the west, and the wire from `clk_htree_6` to `clk_htree_7`
+  25 ps against 9 to 10 ps for the other final branches. The west trunk
+  runs straight on one M6 track, while the east one leaves the tree's row
+  between x 288 and 412 um and wanders up to 14 um north on short M6
+  pieces joined by M7 jogs (34.5 fF of wire on `clk_htree_6`'s net
+  against 22.0 fF on `clk_htree_3`'s, its mirror in the west). Why the router left that row was not read;
+  straight routes for the tree (reserved tracks or a routing rule of its
+  own) need the top's layout again from its clock tree stage.
 - **Top drc** (`tool:` row): the top's sign-off draws the park buffers
   empty, so their supply pads show as 983 M4.W.3 markers; `make
   pad-markers` stands in and places every one on such a pad. The
