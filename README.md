@@ -120,6 +120,9 @@ the partition, the own checks, the hand-off of the whole block (abstract,
 Liberty models, stand-alone constraints with the reference register
 written in, budget table, checksums and their check, with its bad case),
 the integration manual on these figures, and a picture of the real layout.
+The test command passed on a clean clone of `d6d726a` (15.9 minutes),
+which holds r33's record, pending rows and documents; the commits after it
+change the r33 record and this README only.
 
 Open (every failing check has its row in `signoff/pending`):
 
