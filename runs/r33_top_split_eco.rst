@@ -226,8 +226,10 @@ up to 14 um north on short M6 pieces joined by M7 jogs; ``clk_htree_6``'s
 branch west to ``clk_htree_7`` does the same between x 346 and 413 um.
 ``clk_htree_6``'s net has 34.5 fF of wire (138.2 um on M6 and 33.8 um on
 M7) against 22.0 fF for ``clk_htree_3``'s, its mirror in the west (138.0 um
-on M6). Why the router
-left the row in the east half was not read.
+on M6). Around the tree's row,
+in y 132 to 146 um, the east window (x 288 to 412 um) holds 14,959 um of M6
+wire and its west mirror (x 141 to 265 um) 5,677 um, so the east spine's M6
+is full there and the tree's nets took what was left.
 
 .. image:: pictures/tbl_top_r33_gds.png
    :width: 420

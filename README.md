@@ -140,8 +140,10 @@ Open (every failing check has its row in `signoff/pending`):
   runs straight on one M6 track, while the east one leaves the tree's row
   between x 288 and 412 um and wanders up to 14 um north on short M6
   pieces joined by M7 jogs (34.5 fF of wire on `clk_htree_6`'s net
-  against 22.0 fF on `clk_htree_3`'s, its mirror in the west). Why the router left that row was not read;
-  straight routes for the tree (reserved tracks or a routing rule of its
+  against 22.0 fF on `clk_htree_3`'s, its mirror in the west). Around
+  the tree's row (y 132 to 146 um) the east window holds 14,959 um of M6
+  wire against 5,677 um in its west mirror, so M6 is full there. Straight
+  routes for the tree (reserved tracks or a routing rule of its
   own) need the top's layout again from its clock tree stage.
 - **Top drc** (`tool:` row): the top's sign-off draws the park buffers
   empty, so their supply pads show as 983 M4.W.3 markers; `make
